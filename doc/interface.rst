@@ -244,9 +244,9 @@ Parity   Syndrome Outcome
 0        not 0    Uncorrectable
 ======== ======== ============================================================
 
-The codeword layout follows the single-error-correcting, double-error-detecting
-scheme described in LEON-1 Processor, First Evaluation Results, section on
-error detection and correction.
+SEC-DED protection of memory words is used as in LEON-1 Processor, First
+Evaluation Results, sections 3.3 and 4, which protect 32-bit words with a
+7-bit code. This engine applies the same kind of code to 57-bit words.
 
 6. Tables
 =========
@@ -295,8 +295,9 @@ Bits      Field           Meaning
 7.1 Access
 ----------
 
-The APB slave follows the AMBA Specification (Rev 2.0), chapter 3, "AMBA APB",
-with the wait and error extensions ``pready`` and ``pslverr``. Registers are
+The APB slave follows the APB conventions summarized in Chapter 3 AMBA System
+Implementation, section 3.1, with the wait and error signals ``pready`` and
+``pslverr`` of the AMBA 3 APB protocol. Registers are
 32 bits wide at word-aligned byte addresses. An unmapped address reads 0 and
 ignores a write, without an error. Every access crosses to the ``clk`` domain
 and is carried out there, so ``pready`` stays low until the core has finished
@@ -353,7 +354,9 @@ Op  Name      Action
 3   read      Reads one codeword into TA_RDATA and its decoding into TA_RSTAT
 === ========= ================================================================
 
-Staging registers are kept after a commit, so entries that differ in one word
+Every table has its own staging registers: the replication table at the top,
+and the segment-list table and the source registers in every lane. Staging
+registers are kept after a commit, so entries that differ in one word
 need one stage and one commit. A raw write is a diagnostic access for planting
 errors and changes one word only.
 

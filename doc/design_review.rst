@@ -1,0 +1,107 @@
+.. ============================================================================
+.. design_review.rst : findings of the plan review and their fixes
+.. ============================================================================
+
+=========================================
+Furling-MRE Design Review
+=========================================
+
+The plan was worked through with concrete cases before design work, against
+its floorplan, budgets, clock and power plans and its own hazards. A second
+pass took the resets, the register handshake, header sampling and ingress
+lengths. Every finding was shown with a failing case, and the design adopts its
+fix. The findings are given in the following table, R1 to R10 from the first
+pass and S1 to S5 from the second.
+
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
+| ID   | Failing case                                   | Severity | Fix                                            | Covered by                   |
++======+================================================+==========+================================================+==============================+
+| R1   | A registered ``s_axis_tready`` cannot depend   | High     | ``s_axis_tready`` comes from a register. The   | Testbench runs test=workload |
+|      | on the waiting beat's length, and a path       |          | first beat waits while its stable sideband is  | (packet_interval at most 24) |
+|      | through logic has only 943 - 425 - 425 - 28 =  |          | checked against every lane's space and a queue | and test=lengths             |
+|      | 65 ps. Admitting only into empty buffers gives |          | slot, both are reserved, and ``s_axis_tready`` |                              |
+|      | about one packet per 39 cycles against 24.     |          | rises for exactly the packet's beats           |                              |
+|      |                                                |          | (specification, section 4.3).                  |                              |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
+| R2   | A 3 ns core reset during an APB command write  | High     | A core reset sets a flag, and the next request | Testbench run                |
+|      | clears the staged address and data while the   |          | is refused with ``pslverr``. After a reset no  | test=core_reset              |
+|      | request stays high. The core carries out the   |          | request is carried out until the request has   |                              |
+|      | command again and writes zeros to entry 0      |          | been seen low (specification, section 8.3).    |                              |
+|      | without an error.                              |          |                                                |                              |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
+| R3   | A core reset after beat 40 of a 4,096-byte     | High     | The ingress source is reset with the engine    | Testbench runs               |
+|      | packet leaves the source sending the rest,     |          | (integration notes, section 2). The ingress    | test=core_reset and          |
+|      | which the engine takes as new packets with     |          | also checks ``tlast`` against the stated       | test=lengths                 |
+|      | invalid sidebands.                             |          | length, counts a mismatch, pads or cuts every  |                              |
+|      |                                                |          | copy and discards beats up to ``tlast``.       |                              |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
+| R4   | Words written one at a time let a lookup       | Medium   | The words of an entry are staged and committed | Testbench run test=tables    |
+|      | between two writes see new and old words, all  |          | in one cycle, each in its own macro at the     |                              |
+|      | valid codewords. A six-word segment-list entry |          | same address. The source registers are         |                              |
+|      | stays mixed for at least 200 cycles.           |          | shadowed the same way. Raw writes remain as a  |                              |
+|      |                                                |          | diagnostic (specification, section 6.4).       |                              |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
+| R5   | With ``m3_axis_tready`` low, lane 3's request  | High     | A four-entry dispatch queue between correction | Testbench run                |
+|      | slots fill and the dispatcher stops while      |          | and dispatcher, with a slot reserved at        | test=backpressure            |
+|      | packets are still admitted. Their looked-up    |          | admission. The other lanes run ahead by        |                              |
+|      | entries have nowhere to wait and are lost or   |          | ``COPIES`` requests plus the queue             |                              |
+|      | lock the engine.                               |          | (specification, section 5).                    |                              |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
+| R6   | With a register on both sides of the lane      | High     | ``m_axis_tready`` drives the egress and skid   | Testbench run                |
+|      | boundary, the lane sees ``m_axis_tready`` a    |          | registers directly, and ``cq_`` uses           | test=backpressure, flat      |
+|      | cycle late and overwrites a refused beat. The  |          | ``COPIES`` credits per lane (specification,    | timing of the                |
+|      | dispatcher sees a full request queue two       |          | sections 5 and 11.2).                          | ``m{k}_axis_tready`` paths   |
+|      | cycles late and sends into it.                 |          |                                                |                              |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
+| R7   | Every switching top port needs a buffer of its | High     | A strip of rows about 3 um wide east of the    | Top electrical check,        |
+|      | own, but the lanes' east edges were the        |          | lanes holds one buffer per egress bit. The     | floorplan check in CI        |
+|      | block's east edge, so the 1,164 egress ports   |          | outline becomes about 280 x 364 um             |                              |
+|      | had no row for one.                            |          | (specification, section 10.1).                 |                              |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
+| R8   | Three facing pairs of segment-list macros need | Medium   | The pairs sit on the south edge from about 15  | Lane floorplan check in CI,  |
+|      | 3 x (2 x 16.72 + 10) = 130.3 um, against a     |          | to 150 um, the register files on the north     | placed lane layout picture   |
+|      | middle third of 230 / 3 = 76.7 um of the lane. |          | edge at the west end, and the last 80 um holds |                              |
+|      |                                                |          | no macro (specification, section 10.2).        |                              |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
+| R9   | Sign-off adds ``power.macro_mw`` to the kit's  | Medium   | The restricted set's Liberty views keep their  | Power and ir checks at both  |
+|      | placeholder power of 2.98 mW per               |          | timing and leave out the placeholder power,    | levels, macro power equal to |
+|      | ``fakeram_256x64`` and 5.83 mW per             |          | and ``power.macro_mw`` gives 1.5 and 2.5 mW    | the budgets                  |
+|      | ``fakeregfile_128x64``. A lane's macros would  |          | (specification, section 6.3).                  |                              |
+|      | count 41 mW plus the budgets instead of 19 mW. |          |                                                |                              |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
+| R10  | ``set_max_delay -datapath_only`` is not an     | Medium   | ``set_max_delay -ignore_clock_latency`` of one | ``signoff run --early`` in   |
+|      | OpenSTA option, so the constraints of no mode  |          | core period with ``set_false_path -hold``,     | CI, constrained and          |
+|      | could be read.                                 |          | each with its reason (specification, section   | exceptions checks            |
+|      |                                                |          | 11.3).                                         |                              |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
+| S1   | A core reset pulse shorter than a cycle resets | High     | The top's core reset is stretched to at least  | Testbench run                |
+|      | the top at edges 1 and 2 but the lanes,        |          | 16 cycles after ``rst_n`` rises                | test=core_reset              |
+|      | through two registers, at edges 3 and 4. A     |          | (specification, section 8.2).                  |                              |
+|      | credit or retire pulse that a lane launches at |          |                                                |                              |
+|      | edge 2 reaches a running top, which counts     |          |                                                |                              |
+|      | ``COPIES`` + 1 credits or more than 128 beats  |          |                                                |                              |
+|      | of space.                                      |          |                                                |                              |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
+| S2   | A synchroniser asserts its output at any point | High     | Each synchroniser output passes two ordinary   | Crossings check, flat timing |
+|      | of the cycle. A register that takes the        |          | flops in its domain, and every synchronous     | of the reset fan-out,        |
+|      | synchronous reset as data can see it change    |          | reset is taken from the last of them           | testbench run                |
+|      | inside its setup window in the middle of a     |          | (specification, section 8.2).                  | test=core_reset              |
+|      | commit and write a staged entry to a wrong     |          |                                                |                              |
+|      | index.                                         |          |                                                |                              |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
+| S3   | A source-register commit between two beats of  | Medium   | The source MAC, IPv6 address, hop limit and    | Testbench run test=tables    |
+|      | one header sends a copy whose source address   |          | traffic class are sampled into the copy's own  |                              |
+|      | is partly old and partly new.                  |          | header registers when its header is started    |                              |
+|      |                                                |          | (specification, section 3.2).                  |                              |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
+| S4   | A core reset that clears the core's read data  | Medium   | The read-data and error-response registers are | Testbench run                |
+|      | while a read's acknowledge is in the           |          | not reset by the core reset and change only    | test=core_reset              |
+|      | synchroniser completes the read with cleared   |          | when a new request is carried out              |                              |
+|      | data and no ``pslverr``.                       |          | (specification, section 8.3).                  |                              |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
+| S5   | A length of 0 or above 4,096 never fits the    | High     | Such a length is a length error. It is         | Testbench run test=lengths   |
+|      | payload buffer, so ``s_axis_tready`` never     |          | counted, and the packet's beats are accepted   |                              |
+|      | rises and the ingress stops until reset.       |          | and discarded up to ``tlast`` with no lookup   |                              |
+|      |                                                |          | and no reservation (specification, section     |                              |
+|      |                                                |          | 3.2).                                          |                              |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
