@@ -1,0 +1,17 @@
+// ============================================================================
+// mre_sync2.sv : two-flop synchroniser
+// ============================================================================
+module mre_sync2 (
+    input  logic clk,
+    input  logic d,
+    output logic q
+);
+
+    logic meta;
+
+    always_ff @(posedge clk) begin
+        meta <= d;
+        q    <= meta;
+    end
+
+endmodule
