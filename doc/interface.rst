@@ -127,6 +127,8 @@ an entry increments REP_CORR once for the lookup, and an uncorrectable one
 increments REP_UNCORR once. A copy whose segment-list entry has an
 uncorrectable error is dropped, and SEG_UNCORR is incremented. A corrected
 error in any word of that entry increments SEG_CORR once for the lookup.
+When one word of an entry is corrected and another is uncorrectable, both
+counters of that table are incremented for the lookup.
 
 Copies leave each lane in the order of their packets, and within a packet in
 branch order. There is no order between lanes.
@@ -304,6 +306,10 @@ and is carried out there, so ``pready`` stays low until the core has finished
 it. A write to TA_CMD finishes when the table operation has finished.
 Consecutive accesses are therefore at least 40 ``clk`` cycles apart.
 
+An address whose bits 1:0 are not 0 is unmapped. Register bits that the map
+does not name read 0. Because power-up is a core reset, the first APB access
+after power-up ends with ``pslverr`` (section 8).
+
 7.2 Register map
 ----------------
 
@@ -403,8 +409,6 @@ Reset               Effect
 rst_n (core)        Clears every pipeline, queue, credit, counter, staging
                     register, source register and CTRL. A copy in progress is
                     cut off without ``tlast``. Tables are kept.
-                    ``s_axis_tready`` and every ``m{k}_axis_tvalid`` are low
-                    during the reset and until CTRL.enable is set again.
 presetn (APB)       Returns the APB side to idle and abandons an access in
                     progress. Traffic and configuration are not disturbed.
 =================== =========================================================
@@ -414,16 +418,39 @@ Inside the engine the core reset lasts at least 16 ``clk`` cycles after
 ``rst_n`` rises, so that every lane has been reset before the top runs again.
 The ingress source and the egress slices must be reset with the engine.
 
-A core reset sets a flag in the ``clk`` domain. The first request that the
-core receives after the reset is not carried out and ends with ``pslverr`` high.
-This is the access in flight when the reset came, if the core had not finished
-it, else the next one. After a reset the core carries out no request until it
-has seen the request withdrawn. An access that the core finished before the
-reset completes normally with its data. ``prdata`` is not defined when
-``pslverr`` is high.
+The ports behave as follows around a reset.
 
-APB accesses started during a core reset wait with ``pready`` low until the
-core side has left reset.
+- ``s_axis_tready`` falls as soon as ``rst_n`` falls, without waiting for a
+  clock edge, and stays low until CTRL.enable has been set after the reset. No
+  beat is accepted while the reset is pending.
+- Every ``m{k}_axis_tvalid`` is low from the sixth rising edge of ``clk`` after
+  ``rst_n`` falls until a packet has been admitted after the reset. Beats
+  offered before that edge belong to copies that the reset cuts off.
+- ``pready`` falls as soon as ``presetn`` falls and stays low until the APB
+  side has left its reset, about four ``pclk`` cycles after ``presetn`` rises.
+  An access started in that time waits for it.
+
+A core reset sets a flag in the ``clk`` domain. After the reset, the core
+carries out no request until it has seen the request withdrawn, and the first
+request that it receives is refused and ends with ``pslverr`` high. The
+outcome of each access that meets a core reset is given in the following
+table.
+
+====================================== ======================================
+Access                                 Outcome
+====================================== ======================================
+Finished by the core before the reset  Completes normally with its data. The
+                                       next access ends with ``pslverr``.
+In progress in the core at the reset   Ends with ``pslverr``. It may have
+                                       taken effect, with its own operands.
+Started after the reset                The first ends with ``pslverr`` and
+                                       has no effect.
+====================================== ======================================
+
+A request is therefore never carried out with operands that the reset has
+cleared. ``prdata`` is not defined when ``pslverr`` is high. APB accesses
+started during a core reset wait with ``pready`` low until the core side has
+left reset.
 
 9. Lane partition ports
 =======================

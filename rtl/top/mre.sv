@@ -72,6 +72,8 @@ module mre (
     logic core_rst_n;
     logic lane_rst_n;
     logic apb_rst_n;
+    logic core_run;
+    logic apb_run;
 
     mre_resets u_resets (
         .clk        (clk),
@@ -81,7 +83,9 @@ module mre (
         .test_mode  (test_mode),
         .core_rst_n (core_rst_n),
         .lane_rst_n (lane_rst_n),
-        .apb_rst_n  (apb_rst_n)
+        .apb_rst_n  (apb_rst_n),
+        .core_run   (core_run),
+        .apb_run    (apb_run)
     );
 
     // ========================================================================
@@ -98,6 +102,7 @@ module mre (
     mre_apb u_apb (
         .pclk            (pclk),
         .rst_n           (apb_rst_n),
+        .run             (apb_run),
         .paddr           (paddr),
         .psel            (psel),
         .penable         (penable),
@@ -207,6 +212,7 @@ module mre (
         .s_axis_tuser       (s_axis_tuser[29:0]),
         .s_axis_tvalid      (s_axis_tvalid),
         .s_axis_tready      (s_axis_tready),
+        .run                (core_run),
         .enable             (enable),
         .retire_valid       (retire_valid),
         .retire_beats       (retire_beats),

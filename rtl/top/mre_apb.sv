@@ -4,6 +4,7 @@
 module mre_apb (
     input  logic        pclk,
     input  logic        rst_n,
+    input  logic        run,
 
     // APB
     input  logic [11:0] paddr,
@@ -30,6 +31,7 @@ module mre_apb (
     localparam logic [1:0] DONE = 2'd2;
 
     logic [1:0] state;
+    logic       ready;
     logic       acknowledge_sync;
     logic       start;
 
@@ -41,13 +43,18 @@ module mre_apb (
 
     // A new request waits for the acknowledge of the last one to fall, also
     // after an APB reset that abandoned it.
-    assign start = (state == IDLE) && psel && penable && !acknowledge_sync;
+    assign start = run && (state == IDLE) && psel && penable && !acknowledge_sync;
+
+    // An APB reset reaches the state machine some edges after presetn falls.
+    // Until then an access that the reset abandoned must not answer the
+    // master's next one.
+    assign pready = ready && run;
 
     always_ff @(posedge pclk) begin
         if (!rst_n) begin
             state   <= IDLE;
             request <= 1'b0;
-            pready  <= 1'b0;
+            ready   <= 1'b0;
             pslverr <= 1'b0;
         end else begin
             case (state)
@@ -61,13 +68,13 @@ module mre_apb (
                     if (acknowledge_sync) begin
                         state   <= DONE;
                         request <= 1'b0;
-                        pready  <= 1'b1;
+                        ready   <= 1'b1;
                         pslverr <= response_error;
                     end
                 end
                 default: begin
                     state   <= IDLE;
-                    pready  <= 1'b0;
+                    ready   <= 1'b0;
                     pslverr <= 1'b0;
                 end
             endcase

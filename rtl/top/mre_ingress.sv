@@ -12,6 +12,7 @@ module mre_ingress (
     input  logic [29:0]     s_axis_tuser,
     input  logic            s_axis_tvalid,
     output logic            s_axis_tready,
+    input  logic            run,
 
     // Space and queue slots
     input  logic            enable,
@@ -102,14 +103,14 @@ module mre_ingress (
     assign open       = head && enable;
     assign admit      = open && (slots_used != 3'd4) && s_axis_tvalid && length_valid && (&fits);
     assign reject     = open && s_axis_tvalid && !length_valid;
-    assign accept     = s_axis_tvalid && ready;
+    assign accept     = s_axis_tvalid && ready && run;
     assign write_beat = (data && accept) || fill;
 
     // Beats left are kept as whole beats plus a partial one, so that the
     // sideband needs no adder on its way in.
     assign final_beat = partial_left ? (whole_left == 8'd0) : (whole_left == 8'd1);
 
-    assign s_axis_tready = ready;
+    assign s_axis_tready = ready && run;
 
     // Packet framing
     logic data_end;

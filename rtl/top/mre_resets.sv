@@ -9,7 +9,9 @@ module mre_resets (
     input  logic test_mode,
     output logic core_rst_n,
     output logic lane_rst_n,
-    output logic apb_rst_n
+    output logic apb_rst_n,
+    output logic core_run,
+    output logic apb_run
 );
 
     // Core domain
@@ -46,6 +48,11 @@ module mre_resets (
         core_rst_n <= core_pipe[1] && (stretch == 4'd15);
     end
 
+    // Ready outputs fall with the reset pin, since the registered reset
+    // reaches the logic only some edges later. The terms overlap, so the
+    // gate stays closed until the internal reset has been applied and left.
+    assign core_run = core_sync_n && core_pipe[0] && core_pipe[1] && core_rst_n;
+
     // APB domain
     logic       apb_sync_n;
     logic [1:0] apb_pipe;
@@ -62,5 +69,7 @@ module mre_resets (
     end
 
     assign apb_rst_n = apb_pipe[1];
+
+    assign apb_run = apb_sync_n && apb_pipe[0] && apb_pipe[1];
 
 endmodule
