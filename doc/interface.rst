@@ -363,7 +363,10 @@ Op  Name      Action
 Every table has its own staging registers: the replication table at the top,
 and the segment-list table and the source registers in every lane. Staging
 registers are kept after a commit, so entries that differ in one word
-need one stage and one commit. A raw write is a diagnostic access for planting
+need one stage and one commit. A core reset clears them, so a commit without
+staging writes valid codewords of all-zero data. TA_RDATA and TA_RSTAT change
+only on a read. A read of source word 0 returns 0 in bits 63:48, a read of
+word 3 returns 0 in bits 63:16, and TA_RSTAT is 0 after a source read. A raw write is a diagnostic access for planting
 errors and changes one word only.
 
 The source registers (table 2) are held in every lane. Stage and commit act on

@@ -9,7 +9,9 @@ module mre_tb;
   // ==========================================================================
   // Run settings
   // ==========================================================================
-  localparam int     GRACE_EDGES  = 8;
+  // Egress tvalid must be low from the sixth clk edge after rst_n falls. The
+  // bench samples before each edge, so it sees that from the seventh.
+  localparam int     QUIET_EDGE   = 7;
   localparam int     APB_TIMEOUT  = 600;
   localparam longint CYCLE_LIMIT  = 200000;
 
@@ -20,6 +22,8 @@ module mre_tb;
   real    clk_low     = 0.472;
   int     errors      = 0;
   longint cycle       = 0;
+
+  engine_model model = new();
 
   // ==========================================================================
   // Ports
@@ -186,7 +190,6 @@ module mre_tb;
   } slot_t;
 
   function automatic logic [7:0] payload_byte(logic [31:0] key, int offset);
-    /* verilator no_inline_task */
     logic [31:0] x;
     x = key ^ (32'(offset) * 32'h9E37_79B1);
     x = x ^ (x >> 16);
@@ -198,18 +201,15 @@ module mre_tb;
   endfunction
 
   function automatic bit length_valid(logic [12:0] length);
-    /* verilator no_inline_task */
     return length != 13'd0 && int'(length) <= MAX_LENGTH;
   endfunction
 
   function automatic int stated_beats(logic [12:0] length);
-    /* verilator no_inline_task */
     return (int'(length) + 31) / 32;
   endfunction
 
   // Payload byte as every copy carries it, zero in beats the source never sent
   function automatic logic [7:0] expected_payload(stimulus_t stimulus, int offset);
-    /* verilator no_inline_task */
     if (offset / 32 < int'(stimulus.beats)) begin
       return payload_byte(stimulus.seed, offset);
     end
@@ -217,11 +217,9 @@ module mre_tb;
   endfunction
 
   function automatic logic [255:0] ingress_data(stimulus_t stimulus, int beat);
-    /* verilator no_inline_task */
     logic [255:0] data;
     int           offset;
     for (int i = 0; i < 32; i++) begin
-      /* verilator unroll_disable */
       offset = 32 * beat + i;
       if (length_valid(stimulus.length) && offset < int'(stimulus.length)) begin
         data[8 * i +: 8] = payload_byte(stimulus.seed, offset);
@@ -278,16 +276,16 @@ module mre_tb;
   // Resets
   int     core_resets         = 0;
   int     reset_seen          = 0;
-  int     grace_left          = 0;
-  bit     quiet_check         = 1'b0;
+  int     cut_left            = 0;
   bit     ingress_quiet       = 1'b0;
+  bit     egress_quiet        = 1'b0;
   real    reset_fall_time     = 0.0;
   real    reset_rise_time     = 0.0;
   longint reset_edge_cycle    = 0;
-  longint grace_valid_cycle   = 0;
-  longint grace_ready_cycle   = 0;
+  longint last_valid_cycle    = 0;
   bit     reset_error_pending = 1'b1;
   int     apb_resets          = 0;
+  int     apb_low_edges       = 0;
   int     enable_state        = 0;
   bit     monitors_on         = 1'b0;
 
@@ -320,13 +318,14 @@ module mre_tb;
     admitted_total++;
     accept_log.push_back(cycle);
     if (!length_valid(stimulus.length)) begin
-      count(LEN_ERR);
+      model.count(LEN_ERR);
       return;
     end
     if (int'(stimulus.beats) != stated_beats(stimulus.length)) begin
-      count(LEN_ERR);
+      model.count(LEN_ERR);
     end
     admission_queue.push_back(packets.size() - 1);
+    egress_quiet = 1'b0;
   endtask
 
   // Lookup of one admitted packet, done once its lookup has certainly taken place
@@ -343,53 +342,49 @@ module mre_tb;
     logic [7:0]   node;
     slot_t        slot;
     packet = packets[id];
-    found  = replication_candidates(int'(packet.stimulus.index), packet.accept_cycle - 8, packet.accept_cycle + 8, words);
+    found  = model.replication_candidates(int'(packet.stimulus.index), packet.accept_cycle - 8,
+                                          packet.accept_cycle + 8, words);
     if (found == 0) begin
       error($sformatf("bench: replication entry %0d used before it was written", packet.stimulus.index));
       return;
     end
     for (int v = 0; v < found; v++) begin
-      /* verilator unroll_disable */
       packet.replication[128 * v +: 128] = words[v];
     end
     packet.versions = 3'(found);
     packet.alive    = 4'((1 << found) - 1);
     packets[id]     = packet;
 
-    lookup  = replication_data(words[0]);
+    lookup  = model.replication_data(words[0]);
     entry   = lookup.entry;
-    dropped = lookup.uncorrectable || !any_branch(entry);
+    dropped = lookup.uncorrectable || !model.any_branch(entry);
     for (int v = 1; v < found; v++) begin
-      /* verilator unroll_disable */
-      lookup        = replication_data(words[v]);
+      lookup        = model.replication_data(words[v]);
       other         = lookup.entry;
-      other_dropped = lookup.uncorrectable || !any_branch(other);
+      other_dropped = lookup.uncorrectable || !model.any_branch(other);
       if (other_dropped != dropped) begin
         error($sformatf("bench: versions of entry %0d differ in drop", packet.stimulus.index));
       end
       for (int lane = 0; lane < LANES; lane++) begin
-        /* verilator unroll_disable */
-        if (!dropped && lane_copies(entry, lane) != lane_copies(other, lane)) begin
+        if (!dropped && model.lane_copies(entry, lane) != model.lane_copies(other, lane)) begin
           error($sformatf("bench: versions of entry %0d differ in copies per lane", packet.stimulus.index));
         end
       end
     end
 
-    if (replication_lookup(words[0])) begin
+    if (model.replication_lookup(words[0])) begin
       return;
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      /* verilator unroll_disable */
-      copies = lane_copies(entry, lane);
+      copies = model.lane_copies(entry, lane);
       for (int j = 0; j < copies; j++) begin
-        /* verilator unroll_disable */
-        node = lane_node(entry, lane, j);
-        if (!segment_written(lane, int'(node))) begin
+        node = model.lane_node(entry, lane, j);
+        if (!model.segment_written(lane, int'(node))) begin
           error($sformatf("bench: node %0d of lane %0d used before it was written", node, lane));
         end
         slot.packet  = id;
         slot.ordinal = j;
-        slot.dropped = segment_lookup(segment_words(lane, int'(node)));
+        slot.dropped = model.segment_lookup(model.segment_words(lane, int'(node)));
         lane_slots[lane].push_back(slot);
       end
     end
@@ -397,7 +392,6 @@ module mre_tb;
 
   task automatic process_admissions(bit all);
     while (admission_queue.size() > 0) begin
-      /* verilator unroll_disable */
       if (!all && packets[admission_queue[0]].accept_cycle + longint'(FIRST_COPY_LATENCY) > cycle) begin
         break;
       end
@@ -412,13 +406,8 @@ module mre_tb;
     bit accepted;
     accepted = s_axis_tvalid && s_axis_tready;
 
-    if (grace_left > 0 && s_axis_tready) begin
-      grace_ready_cycle = cycle;
-    end
-
-    // The ready register is cleared by the first edge of a core reset
-    if ((quiet_check || ingress_quiet) && s_axis_tready) begin
-      error($sformatf("s_axis_tready high during reset or before enable, %0d edges after the reset began",
+    if (ingress_quiet && s_axis_tready) begin
+      error($sformatf("s_axis_tready high after a core reset and before enable, at edge %0d after rst_n fell",
                       cycle - reset_edge_cycle + 1));
     end
     if (monitors_on && enable_state == 0 && s_axis_tready && !(source_busy && source_beat > 0)) begin
@@ -500,10 +489,9 @@ module mre_tb;
     stimulus = packets[lane_slot[lane].packet].stimulus;
     header   = candidate_length[lane][c];
     total    = header + int'(stimulus.length);
-    beats    = copy_beats(header, int'(stimulus.length));
+    beats    = model.copy_beats(header, int'(stimulus.length));
     beyond   = beat >= beats;
     for (int i = 0; i < 32; i++) begin
-      /* verilator unroll_disable */
       offset = 32 * beat + i;
       if (offset < header) begin
         data[8 * i +: 8] = candidate_header[lane][c][8 * offset +: 8];
@@ -513,7 +501,7 @@ module mre_tb;
         data[8 * i +: 8] = 8'h00;
       end
     end
-    keep = beat == beats - 1 ? last_keep(total) : 32'hFFFF_FFFF;
+    keep = beat == beats - 1 ? model.last_keep(total) : 32'hFFFF_FFFF;
     last = beat == beats - 1;
   endtask
 
@@ -535,7 +523,6 @@ module mre_tb;
       process_admissions(1'b1);
     end
     while (lane_slots[lane].size() > 0 && lane_slots[lane][0].dropped) begin
-      /* verilator unroll_disable */
       void'(lane_slots[lane].pop_front());
     end
     lane_in_copy[lane]  = 1'b1;
@@ -566,29 +553,26 @@ module mre_tb;
     // Every header that the table versions in reach allow
     found = 0;
     for (int v = 0; v < int'(packet.versions); v++) begin
-      /* verilator unroll_disable */
       if (packet.alive[v]) begin
-        lookup        = replication_data(packet.replication[128 * v +: 128]);
+        lookup        = model.replication_data(packet.replication[128 * v +: 128]);
         entry         = lookup.entry;
-        node          = lane_node(entry, lane, lane_slot[lane].ordinal);
-        segment_count = segment_candidates(lane, int'(node), packet.accept_cycle, cycle, segments);
-        source_count  = source_candidates(packet.accept_cycle, cycle, sources);
+        node          = model.lane_node(entry, lane, lane_slot[lane].ordinal);
+        segment_count = model.segment_candidates(lane, int'(node), packet.accept_cycle, cycle, segments);
+        source_count  = model.source_candidates(packet.accept_cycle, cycle, sources);
         for (int s = 0; s < segment_count; s++) begin
-          /* verilator unroll_disable */
-          read    = segment_data(segments[s]);
-          segment = segment_fields(read.entry);
+          read    = model.segment_data(segments[s]);
+          segment = model.segment_fields(read.entry);
           if (read.uncorrectable) begin
             continue;
           end
           for (int r = 0; r < source_count; r++) begin
-            /* verilator unroll_disable */
             if (found == 16) begin
               error("bench: more than 16 candidate headers");
               break;
             end
-            candidate_header[lane][found]  = build_header(segment, sources[r], packet.stimulus.length,
+            candidate_header[lane][found]  = model.build_header(segment, sources[r], packet.stimulus.length,
                                                           packet.stimulus.next_header);
-            candidate_length[lane][found]  = header_length(segment);
+            candidate_length[lane][found]  = model.header_length(segment);
             candidate_version[lane][found] = v;
             candidate_alive[lane][found]   = 1'b1;
             found++;
@@ -612,7 +596,6 @@ module mre_tb;
     end
     versions = '0;
     for (int c = 0; c < lane_candidates[lane]; c++) begin
-      /* verilator unroll_disable */
       if (candidate_alive[lane][c]) begin
         versions[candidate_version[lane][c]] = 1'b1;
       end
@@ -622,7 +605,7 @@ module mre_tb;
     if (packets[id].alive == 4'd0) begin
       error($sformatf("lane %0d packet %0d: copies of one packet come from different replication entries", lane, id));
     end
-    count(COPIES0 + lane);
+    model.count(COPIES0 + lane);
     copies_done[lane]++;
     copy_log[lane].push_back(cycle);
   endtask
@@ -643,7 +626,6 @@ module mre_tb;
       matched = 0;
       first   = -1;
       for (int c = 0; c < lane_candidates[lane]; c++) begin
-        /* verilator unroll_disable */
         if (candidate_alive[lane][c]) begin
           if (first < 0) begin
             first = c;
@@ -667,7 +649,6 @@ module mre_tb;
         $display("  expected tlast %0b tkeep %h", last, keep);
         $display("  actual   tlast %0b tkeep %h", egress_last[lane], egress_keep[lane]);
         for (int i = 0; i < 32; i++) begin
-          /* verilator unroll_disable */
           if (data[8 * i +: 8] != egress_data[lane][8 * i +: 8]) begin
             $display("  first differing byte %0d of the copy: expected %h, actual %h", 32 * lane_beat[lane] + i,
                      data[8 * i +: 8], egress_data[lane][8 * i +: 8]);
@@ -686,7 +667,6 @@ module mre_tb;
 
   function automatic bit lane_drained(int lane);
     for (int i = 0; i < lane_slots[lane].size(); i++) begin
-      /* verilator unroll_disable */
       if (!lane_slots[lane][i].dropped) begin
         return 1'b0;
       end
@@ -702,12 +682,10 @@ module mre_tb;
       process_admissions(1'b1);
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      /* verilator unroll_disable */
       done = done && lane_drained(lane);
     end
     if (done) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        /* verilator unroll_disable */
         lane_slots[lane].delete();
       end
       drain_left = 0;
@@ -717,7 +695,6 @@ module mre_tb;
     if (drain_left == 0) begin
       error("drain timed out");
       for (int lane = 0; lane < LANES; lane++) begin
-        /* verilator unroll_disable */
         $display("  lane %0d: %0d copies expected, in copy %0b, tvalid %0b, tready %0b", lane, lane_slots[lane].size(),
                  lane_in_copy[lane], egress_valid[lane], egress_ready[lane]);
       end
@@ -736,14 +713,14 @@ module mre_tb;
       return;
     end
 
-    if (grace_left > 0 && valid) begin
-      grace_valid_cycle = cycle;
+    if (valid) begin
+      last_valid_cycle = cycle;
     end
-    if (quiet_check && valid) begin
-      error($sformatf("m%0d_axis_tvalid high during reset or before enable, %0d edges after the reset began", lane,
-                      cycle - reset_edge_cycle + 1));
+    if (egress_quiet && valid) begin
+      error($sformatf("m%0d_axis_tvalid high after a core reset and before an admission, at edge %0d after rst_n fell",
+                      lane, cycle - reset_edge_cycle + 1));
     end
-    if (grace_left == 0 && !quiet_check && previous_valid[lane] && !previous_ready[lane]) begin
+    if (cut_left == 0 && !egress_quiet && previous_valid[lane] && !previous_ready[lane]) begin
       if (!valid) begin
         error($sformatf("m%0d_axis_tvalid withdrawn before the beat was accepted", lane));
       end else if (egress_data[lane] != previous_data[lane] || egress_keep[lane] != previous_keep[lane]
@@ -769,30 +746,28 @@ module mre_tb;
   // ==========================================================================
   // Core reset as seen by the bench
   // ==========================================================================
-  // Copies are cut and the counters cleared once the reset has reached every
-  // lane, GRACE_EDGES edges after rst_n falls. Beats before that are checked.
+  // Copies are cut and the counters cleared at the QUIET_EDGE-th edge after
+  // rst_n falls, where every egress port must be quiet. Beats before that are
+  // checked.
   task automatic apply_core_reset();
     int cut;
     cut = 0;
     for (int lane = 0; lane < LANES; lane++) begin
-      /* verilator unroll_disable */
       cut += lane_in_copy[lane] ? 1 : 0;
     end
     if (monitors_on) begin
-      $display("INFO core reset: s_axis_tready last high %0d and egress tvalid %0d edges after it began, %0d copies cut",
-               grace_ready_cycle >= reset_edge_cycle ? grace_ready_cycle - reset_edge_cycle + 1 : 0,
-               grace_valid_cycle >= reset_edge_cycle ? grace_valid_cycle - reset_edge_cycle + 1 : 0, cut);
+      $display("INFO core reset: egress tvalid last high at edge %0d after rst_n fell, %0d copies cut",
+               last_valid_cycle >= reset_edge_cycle ? last_valid_cycle - reset_edge_cycle + 1 : 0, cut);
     end
     admission_queue.delete();
     for (int lane = 0; lane < LANES; lane++) begin
-      /* verilator unroll_disable */
       lane_slots[lane].delete();
       lane_in_copy[lane]  = 1'b0;
       offer_pending[lane] = 1'b0;
       copy_log[lane].delete();
     end
-    core_reset(cycle);
-    quiet_check   = 1'b1;
+    model.core_reset(cycle);
+    egress_quiet  = 1'b1;
     ingress_quiet = 1'b1;
     enable_state  = 0;
     monitors_on   = 1'b1;
@@ -803,18 +778,14 @@ module mre_tb;
   // ==========================================================================
   always @(posedge clk) begin
     cycle++;
-    if (reset_seen != core_resets) begin
+    if (reset_seen != core_resets && $realtime > reset_fall_time) begin
       reset_seen       = core_resets;
       reset_edge_cycle = cycle;
-      grace_left       = GRACE_EDGES;
-      quiet_check      = 1'b0;
+      cut_left         = QUIET_EDGE;
     end
-    if (grace_left > 0) begin
-      grace_left--;
-      if (monitors_on && grace_left == GRACE_EDGES - 2) begin
-        ingress_quiet = 1'b1;
-      end
-      if (grace_left == 0) begin
+    if (cut_left > 0) begin
+      cut_left--;
+      if (cut_left == 0) begin
         apply_core_reset();
       end
     end
@@ -822,11 +793,9 @@ module mre_tb;
     ingress_step();
     process_admissions(1'b0);
     for (int lane = 0; lane < LANES; lane++) begin
-      /* verilator unroll_disable */
       lane_step(lane);
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      /* verilator unroll_disable */
       egress_ready[lane] <= ready_percent[lane] >= 100 ? 1'b1 : 1'($urandom_range(99) < ready_percent[lane]);
     end
     if (drain_left > 0) begin
@@ -835,6 +804,37 @@ module mre_tb;
     if (cycle > CYCLE_LIMIT) begin
       error("watchdog: cycle limit reached");
       finish_run();
+    end
+  end
+
+  // ==========================================================================
+  // Ready outputs while a reset is low
+  // ==========================================================================
+  // Each is sampled 1 ps after its reset pin falls, before a clock edge can
+  // act, and then at every edge
+  always @(negedge rst_n) begin
+    if (monitors_on) begin
+      ingress_quiet = 1'b1;
+      #0.001;
+      if (s_axis_tready) begin
+        error("s_axis_tready high 1 ps after rst_n fell");
+      end
+    end
+  end
+
+  always @(negedge presetn) begin
+    #0.001;
+    if (pready) begin
+      error("pready high 1 ps after presetn fell");
+    end
+  end
+
+  // The power-on reset is judged from the second pclk edge, after the first
+  // has reset the synchroniser
+  always @(posedge pclk) begin
+    apb_low_edges = presetn ? 0 : apb_low_edges + 1;
+    if (!presetn && pready && (apb_resets > 0 || apb_low_edges > 1)) begin
+      error($sformatf("pready high at pclk edge %0d with presetn low", apb_low_edges));
     end
   end
 
@@ -872,7 +872,6 @@ module mre_tb;
     apb_enable = 1'b1;
     waits      = 0;
     forever begin
-      /* verilator unroll_disable */
       #8;
       if (epoch != apb_resets) begin
         abandoned = 1'b1;
@@ -910,16 +909,18 @@ module mre_tb;
     bit          reset_during;
     bit          table_effect;
 
-    expected = register_read(address, mask);
+    expected = model.register_read(address, mask);
     if (write && address == ADDRESS_CTRL) begin
       enable_state = 2;
       if (data[0]) begin
-        quiet_check   = 1'b0;
         ingress_quiet = 1'b0;
       end
     end
     if (write && address == ADDRESS_TA_CMD) begin
-      command_begin(data[1:0], cycle);
+      if (model.pending_valid) begin
+        error("bench: table command started before the last one was settled");
+      end
+      model.command_begin(data[1:0], cycle);
     end
 
     apb_transfer(write, address, data, rdata, error_response, abandoned, start_time);
@@ -932,17 +933,23 @@ module mre_tb;
       error($sformatf("access to %h started in a core reset and ended before the core left reset", address));
     end
 
-    // Error response only for the first request after a core reset
+    reset_during = start_time <= reset_fall_time && reset_fall_time < $realtime;
+    table_effect = data[1:0] == OP_COMMIT || data[1:0] == OP_RAW;
+
+    // Error response only for the first request after a core reset. A table
+    // write that the reset met is left for the run to settle.
     if (error_response) begin
       if (!reset_error_pending) begin
         error($sformatf("PSLVERR on %s of %h with no core reset before it", direction(write), address));
       end
       reset_error_pending = 1'b0;
-      if (write && address == ADDRESS_TA_CMD) begin
-        command_end(cycle, 1'b0);
+      if (write && address == ADDRESS_TA_CMD && !(reset_during && table_effect)) begin
+        model.command_end(cycle, 1'b0);
       end
+      // A refused write leaves the engine disabled after its reset
       if (write && address == ADDRESS_CTRL) begin
-        enable_state = enable ? 1 : 0;
+        enable_state  = 0;
+        ingress_quiet = 1'b1;
       end
       return;
     end
@@ -951,13 +958,11 @@ module mre_tb;
     end
 
     // Of an access finished before a core reset only table contents remain
-    reset_during = start_time <= reset_fall_time && reset_fall_time < $realtime;
     if (write) begin
       if (address == ADDRESS_TA_CMD) begin
-        table_effect = data[1:0] == OP_COMMIT || data[1:0] == OP_RAW;
-        command_end(cycle, !reset_during || table_effect);
+        model.command_end(cycle, !reset_during || table_effect);
       end else if (!reset_during) begin
-        register_write(address, data);
+        model.register_write(address, data);
       end
       if (address == ADDRESS_CTRL) begin
         enable_state = reset_during ? 0 : (data[0] ? 1 : 0);
@@ -1008,12 +1013,10 @@ module mre_tb;
   bit          apb_abandoned = 1'b0;
 
   function automatic logic [31:0] table_address(logic [1:0] table_id, int lane, int word, int index);
-    /* verilator no_inline_task */
     return {14'd0, table_id, 2'd0, 2'(lane), 3'(word), 9'(index)};
   endfunction
 
   function automatic operation_t operation(int kind, logic [11:0] address, logic [341:0] payload);
-    /* verilator no_inline_task */
     operation_t step;
     step         = '0;
     step.kind    = 4'(kind);
@@ -1025,7 +1028,6 @@ module mre_tb;
 
   function automatic operation_t command(logic [1:0] table_id, int lane, int word, int index, logic [1:0] op,
                                          logic [63:0] wdata);
-    /* verilator no_inline_task */
     operation_t step;
     step          = operation(KIND_COMMAND, 12'd0, 342'(wdata));
     step.table_id = table_id;
@@ -1056,8 +1058,8 @@ module mre_tb;
     int           last_word;
     case (int'(compound.kind))
       KIND_SET: begin
-        present = register_read(compound.address, mask);
-        if (mask == 32'd0 || (present & mask) != (compound.payload[31:0] & mask)) begin
+        present = model.register_read(compound.address, mask);
+        if (mask != 32'hFFFF_FFFF || present != compound.payload[31:0]) begin
           steps.push_back(operation(KIND_WRITE, compound.address, compound.payload));
         end
       end
@@ -1080,9 +1082,8 @@ module mre_tb;
       KIND_REPLICATION: begin
         last_word = 0;
         for (int w = 1; w >= 0; w--) begin
-          /* verilator unroll_disable */
           data = compound.payload[57 * w +: 57];
-          if (replication_stage[w] != data) begin
+          if (model.replication_stage[w] != data) begin
             steps.push_back(command(TABLE_REPLICATION, 0, w, int'(compound.index), OP_STAGE, stage_data(data)));
             last_word = w;
           end
@@ -1092,9 +1093,8 @@ module mre_tb;
       KIND_SEGMENT: begin
         last_word = 0;
         for (int w = 5; w >= 0; w--) begin
-          /* verilator unroll_disable */
           data = 57'(compound.payload >> (57 * w));
-          if (segment_stage[compound.lane][w] != data) begin
+          if (model.segment_stage[compound.lane][w] != data) begin
             steps.push_back(command(TABLE_SEGMENT, int'(compound.lane), w, int'(compound.index), OP_STAGE, stage_data(data)));
             last_word = w;
           end
@@ -1108,8 +1108,7 @@ module mre_tb;
         words[3]  = {48'd0, compound.payload[7:0], compound.payload[15:8]};
         last_word = 0;
         for (int w = 3; w >= 0; w--) begin
-          /* verilator unroll_disable */
-          if (source_stage[w] != words[w]) begin
+          if (model.source_stage[w] != words[w]) begin
             steps.push_back(command(TABLE_SOURCE, 0, w, 0, OP_STAGE, words[w]));
             last_word = w;
           end
@@ -1118,13 +1117,11 @@ module mre_tb;
       end
       default: begin
         for (int c = 0; c < COUNTERS; c++) begin
-          /* verilator unroll_disable */
           steps.push_back(operation(KIND_READ, 12'(int'(ADDRESS_COUNTERS) + 4 * (c < COPIES0 ? c : c + 1)), '0));
         end
       end
     endcase
     for (int i = steps.size() - 1; i >= 0; i--) begin
-      /* verilator unroll_disable */
       operations.push_front(steps[i]);
     end
   endtask
@@ -1149,9 +1146,7 @@ module mre_tb;
     int          tries;
     real         start_time;
     forever begin
-      /* verilator unroll_disable */
       while (operations.size() == 0) begin
-        /* verilator unroll_disable */
         if (apb_done < apb_issued) begin
           step          = operation(request_kind, request_address, request_payload);
           step.write    = request_write;
@@ -1178,7 +1173,6 @@ module mre_tb;
         KIND_WRITE, KIND_READ, KIND_ACCESS: begin
           tries = 0;
           do begin
-            /* verilator unroll_disable */
             register_access(step.write, step.address, step.payload[31:0], rdata, error_response, abandoned);
             tries++;
           end while (int'(step.kind) != KIND_ACCESS && error_response && tries < 2);
@@ -1204,1396 +1198,1364 @@ module mre_tb;
     apb_issued++;
     ->operation_pushed;
     while (apb_done < apb_issued) begin
-      /* verilator unroll_disable */
       @(operation_finished);
     end
   endtask
 
   // ==========================================================================
-  // Requests of the sequence
+  // Runs and their steps
   // ==========================================================================
-  task automatic apb_write(logic [11:0] address, logic [31:0] data);
-    request_write   = 1'b1;
-    request_address = address;
-    request_payload = 342'(data);
-    submit(KIND_WRITE);
-  endtask
+  // The runs and their steps are methods of one class, which is compiled once.
+  // As module tasks they were copied into every caller, and the bench grew too
+  // large to build.
+  class bench_runs;
 
-  task automatic apb_check(logic [11:0] address);
-    request_write   = 1'b0;
-    request_address = address;
-    submit(KIND_READ);
-  endtask
+    // ========================================================================
+    // Requests of the sequence
+    // ========================================================================
+    task apb_write(logic [11:0] address, logic [31:0] data);
+      request_write   = 1'b1;
+      request_address = address;
+      request_payload = 342'(data);
+      submit(KIND_WRITE);
+    endtask
 
-  // Single access with no retry, its outcome left in apb_rdata, apb_error and
-  // apb_abandoned
-  task automatic access(bit write, logic [11:0] address, logic [31:0] data);
-    request_write   = write;
-    request_address = address;
-    request_payload = 342'(data);
-    submit(KIND_ACCESS);
-  endtask
+    task apb_check(logic [11:0] address);
+      request_write   = 1'b0;
+      request_address = address;
+      submit(KIND_READ);
+    endtask
 
-  // Access outside the model, for outcomes that are resolved afterwards
-  task automatic transfer(bit write, logic [11:0] address, logic [31:0] data);
-    request_write   = write;
-    request_address = address;
-    request_payload = 342'(data);
-    submit(KIND_TRANSFER);
-  endtask
+    // Single access with no retry, its outcome left in apb_rdata, apb_error and
+    // apb_abandoned
+    task access(bit write, logic [11:0] address, logic [31:0] data);
+      request_write   = write;
+      request_address = address;
+      request_payload = 342'(data);
+      submit(KIND_ACCESS);
+    endtask
 
-  task automatic table_command(logic [1:0] table_id, int lane, int word, int index, logic [1:0] op, logic [63:0] wdata);
-    request_table   = table_id;
-    request_lane    = lane;
-    request_word    = word;
-    request_index   = index;
-    request_op      = op;
-    request_payload = 342'(wdata);
-    submit(KIND_COMMAND);
-  endtask
+    // Access outside the model, for outcomes that are resolved afterwards
+    task transfer(bit write, logic [11:0] address, logic [31:0] data);
+      request_write   = write;
+      request_address = address;
+      request_payload = 342'(data);
+      submit(KIND_TRANSFER);
+    endtask
 
-  task automatic table_read(logic [1:0] table_id, int lane, int word, int index);
-    request_table = table_id;
-    request_lane  = lane;
-    request_word  = word;
-    request_index = index;
-    submit(KIND_TABLE_READ);
-  endtask
+    task table_command(logic [1:0] table_id, int lane, int word, int index, logic [1:0] op, logic [63:0] wdata);
+      request_table   = table_id;
+      request_lane    = lane;
+      request_word    = word;
+      request_index   = index;
+      request_op      = op;
+      request_payload = 342'(wdata);
+      submit(KIND_COMMAND);
+    endtask
 
-  task automatic program_replication(int index, logic [113:0] entry);
-    request_index   = index;
-    request_payload = 342'(entry);
-    submit(KIND_REPLICATION);
-  endtask
+    task table_read(logic [1:0] table_id, int lane, int word, int index);
+      request_table = table_id;
+      request_lane  = lane;
+      request_word  = word;
+      request_index = index;
+      submit(KIND_TABLE_READ);
+    endtask
 
-  task automatic program_segment(int lane, int node, logic [341:0] entry);
-    request_lane    = lane;
-    request_index   = node;
-    request_payload = entry;
-    submit(KIND_SEGMENT);
-  endtask
+    task program_replication(int index, logic [113:0] entry);
+      request_index   = index;
+      request_payload = 342'(entry);
+      submit(KIND_REPLICATION);
+    endtask
 
-  task automatic program_source(source_t source);
-    request_payload = 342'(source);
-    submit(KIND_SOURCE);
-  endtask
+    task program_segment(int lane, int node, logic [341:0] entry);
+      request_lane    = lane;
+      request_index   = node;
+      request_payload = entry;
+      submit(KIND_SEGMENT);
+    endtask
 
-  task automatic check_counters();
-    submit(KIND_COUNTERS);
-  endtask
+    task program_source(source_t source);
+      request_payload = 342'(source);
+      submit(KIND_SOURCE);
+    endtask
 
-  function automatic source_t random_source();
-    /* verilator no_inline_task */
-    source_t source;
-    source.mac           = {16'($urandom), $urandom};
-    source.ip            = {$urandom, $urandom, $urandom, $urandom};
-    source.hop_limit     = 8'($urandom);
-    source.traffic_class = 8'($urandom);
-    return source;
-  endfunction
+    task check_counters();
+      submit(KIND_COUNTERS);
+    endtask
 
-  // Kind bit 0 gives a VLAN tag, bit 1 two carriers
-  function automatic logic [341:0] random_segment(int kind);
-    /* verilator no_inline_task */
-    segment_t segment;
-    segment.next_hop_mac = {16'($urandom), $urandom};
-    segment.vlan_tci     = 16'($urandom);
-    segment.vlan         = kind[0];
-    segment.two_carriers = kind[1];
-    segment.carrier0     = {$urandom, $urandom, $urandom, $urandom};
-    segment.carrier1     = {$urandom, $urandom, $urandom, $urandom};
-    return segment_entry(segment);
-  endfunction
+    function source_t random_source();
+      source_t source;
+      source.mac           = {16'($urandom), $urandom};
+      source.ip            = {$urandom, $urandom, $urandom, $urandom};
+      source.hop_limit     = 8'($urandom);
+      source.traffic_class = 8'($urandom);
+      return source;
+    endfunction
 
-  // Changes words 0 and 1 only, so that staged words 2 to 5 can be kept
-  function automatic logic [341:0] similar_segment(logic [341:0] base, int kind);
-    /* verilator no_inline_task */
-    logic [341:0] entry;
-    entry          = base;
-    entry[47:0]    = {16'($urandom), $urandom};
-    entry[63:48]   = 16'($urandom);
-    entry[64]      = kind[0];
-    entry[65]      = kind[1];
-    entry[113:72]  = {10'($urandom), $urandom};
-    return entry;
-  endfunction
+    // Kind bit 0 gives a VLAN tag, bit 1 two carriers
+    function logic [341:0] random_segment(int kind);
+      segment_t segment;
+      segment.next_hop_mac = {16'($urandom), $urandom};
+      segment.vlan_tci     = 16'($urandom);
+      segment.vlan         = kind[0];
+      segment.two_carriers = kind[1];
+      segment.carrier0     = {$urandom, $urandom, $urandom, $urandom};
+      segment.carrier1     = {$urandom, $urandom, $urandom, $urandom};
+      return model.segment_entry(segment);
+    endfunction
 
-  // Nodes in slots 0 to slots-1 of every lane, distinct within a lane, with
-  // kinds[2s+1:2s] the kind of slot s
-  task automatic setup_nodes(int slots, logic [7:0] kinds);
-    logic [341:0] base;
-    int           node;
-    int           kind;
-    bit           taken [NODES];
-    for (int lane = 0; lane < LANES; lane++) begin
-      /* verilator unroll_disable */
-      for (int n = 0; n < NODES; n++) begin
-        /* verilator unroll_disable */
-        taken[n] = 1'b0;
+    // Changes words 0 and 1 only, so that staged words 2 to 5 can be kept
+    function logic [341:0] similar_segment(logic [341:0] base, int kind);
+      logic [341:0] entry;
+      entry          = base;
+      entry[47:0]    = {16'($urandom), $urandom};
+      entry[63:48]   = 16'($urandom);
+      entry[64]      = kind[0];
+      entry[65]      = kind[1];
+      entry[113:72]  = {10'($urandom), $urandom};
+      return entry;
+    endfunction
+
+    // Nodes in slots 0 to slots-1 of every lane, distinct within a lane, with
+    // kinds[2s+1:2s] the kind of slot s
+    task setup_nodes(int slots, logic [7:0] kinds);
+      logic [341:0] base;
+      int           node;
+      int           kind;
+      bit           taken [NODES];
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int n = 0; n < NODES; n++) begin
+          taken[n] = 1'b0;
+        end
+        for (int slot = 0; slot < slots; slot++) begin
+          do begin
+            node = $urandom_range(NODES - 1);
+          end while (taken[node]);
+          taken[node]         = 1'b1;
+          kind                = int'(kinds[2 * slot +: 2]);
+          node_of[lane][slot] = node;
+          slot_kind[slot]     = kind;
+          base                = slot == 0 ? random_segment(kind) : similar_segment(base, kind);
+          program_segment(lane, node, base);
+        end
       end
-      for (int slot = 0; slot < slots; slot++) begin
-        /* verilator unroll_disable */
-        do begin
-          /* verilator unroll_disable */
-          node = $urandom_range(NODES - 1);
-        end while (taken[node]);
-        taken[node]         = 1'b1;
-        kind                = int'(kinds[2 * slot +: 2]);
-        node_of[lane][slot] = node;
-        slot_kind[slot]     = kind;
-        base                = slot == 0 ? random_segment(kind) : similar_segment(base, kind);
-        program_segment(lane, node, base);
+    endtask
+
+    // Entry of the first branches, with two bits of lanes and slots per branch
+    function logic [113:0] make_entry(int branches, logic [15:0] lanes, logic [15:0] slots);
+      logic [113:0] entry;
+      int           lane;
+      entry = '0;
+      for (int b = 0; b < branches; b++) begin
+        lane                    = int'(lanes[2 * b +: 2]);
+        entry[11 * b]           = 1'b1;
+        entry[11 * b + 1 +: 2]  = 2'(lane);
+        entry[11 * b + 3 +: 8]  = 8'(node_of[lane][int'(slots[2 * b +: 2])]);
       end
-    end
-  endtask
+      return entry;
+    endfunction
 
-  // Entry of the first branches, with two bits of lanes and slots per branch
-  function automatic logic [113:0] make_entry(int branches, logic [15:0] lanes, logic [15:0] slots);
-    logic [113:0] entry;
-    int           lane;
-    entry = '0;
-    for (int b = 0; b < branches; b++) begin
-      /* verilator unroll_disable */
-      lane                    = int'(lanes[2 * b +: 2]);
-      entry[11 * b]           = 1'b1;
-      entry[11 * b + 1 +: 2]  = 2'(lane);
-      entry[11 * b + 3 +: 8]  = 8'(node_of[lane][int'(slots[2 * b +: 2])]);
-    end
-    return entry;
-  endfunction
-
-  // Eight branches, two on every lane, and swap[lane] reverses that lane's slots
-  function automatic logic [113:0] two_per_lane_entry(logic [15:0] lanes, logic [3:0] swap, int slot_a, int slot_b);
-    logic [15:0] slots;
-    bit          seen [LANES];
-    int          lane;
-    for (int l = 0; l < LANES; l++) begin
-      /* verilator unroll_disable */
-      seen[l] = 1'b0;
-    end
-    for (int b = 0; b < BRANCHES; b++) begin
-      /* verilator unroll_disable */
-      lane              = int'(lanes[2 * b +: 2]);
-      slots[2 * b +: 2] = 2'((!seen[lane]) ^ swap[lane] ? slot_a : slot_b);
-      seen[lane]        = 1'b1;
-    end
-    return make_entry(BRANCHES, lanes, slots);
-  endfunction
-
-  // Four branches, one on every lane in a random order
-  function automatic logic [15:0] lane_permutation();
-    /* verilator no_inline_task */
-    logic [7:0] lanes;
-    int         a;
-    logic [1:0] swap;
-    lanes = 8'b11_10_01_00;
-    for (int i = 3; i > 0; i--) begin
-      /* verilator unroll_disable */
-      a                 = $urandom_range(i);
-      swap              = lanes[2 * a +: 2];
-      lanes[2 * a +: 2] = lanes[2 * i +: 2];
-      lanes[2 * i +: 2] = swap;
-    end
-    return {8'd0, lanes};
-  endfunction
-
-  function automatic logic [15:0] random_slots(int slots);
-    /* verilator no_inline_task */
-    logic [15:0] chosen;
-    for (int b = 0; b < BRANCHES; b++) begin
-      /* verilator unroll_disable */
-      chosen[2 * b +: 2] = 2'($urandom_range(slots - 1));
-    end
-    return chosen;
-  endfunction
-
-  function automatic logic [15:0] random_lane_order();
-    /* verilator no_inline_task */
-    logic [15:0] lanes;
-    int          a;
-    int          b;
-    logic [1:0]  swap;
-    lanes = 16'b11_10_01_00_11_10_01_00;
-    for (int i = 0; i < 12; i++) begin
-      /* verilator unroll_disable */
-      a = $urandom_range(7);
-      b = $urandom_range(7);
-      swap              = lanes[2 * a +: 2];
-      lanes[2 * a +: 2] = lanes[2 * b +: 2];
-      lanes[2 * b +: 2] = swap;
-    end
-    return lanes;
-  endfunction
-
-  // ==========================================================================
-  // Sequencing
-  // ==========================================================================
-  function automatic logic [113:0] current_entry(int index);
-    logic [383:0] words;
-    replication_t lookup;
-    words  = replication_words(index);
-    lookup = replication_data(words[127:0]);
-    return lookup.entry;
-  endfunction
-
-  task automatic wait_cycles(int cycles);
-    repeat (cycles) @(posedge clk);
-  endtask
-
-  task automatic send(int index, int length, int pause, int beats);
-    stimulus_t stimulus;
-    stimulus.index       = 9'(index);
-    stimulus.length      = 13'(length);
-    stimulus.next_header = 8'($urandom);
-    stimulus.seed        = $urandom;
-    stimulus.beats       = 16'(beats > 0 ? beats : (length_valid(13'(length)) ? stated_beats(13'(length)) : 1));
-    stimulus.pause       = 8'(pause);
-    ingress_queue.push_back(stimulus);
-  endtask
-
-  task automatic wait_drained(int limit);
-    drain_left = limit;
-    while (drain_left > 0) begin
-      /* verilator unroll_disable */
-      @(posedge clk);
-    end
-    wait_cycles(12);
-  endtask
-
-  task automatic all_ready();
-    for (int lane = 0; lane < LANES; lane++) begin
-      /* verilator unroll_disable */
-      ready_percent[lane] = 100;
-    end
-  endtask
-
-  task automatic random_ready(int low, int high);
-    for (int lane = 0; lane < LANES; lane++) begin
-      /* verilator unroll_disable */
-      ready_percent[lane] = $urandom_range(high, low);
-    end
-  endtask
-
-  // Power-on reset, then the first access, which must end with PSLVERR
-  task automatic bring_up();
-    all_ready();
-    core_reset(0);
-    core_resets     = 1;
-    reset_seen      = 1;
-    grace_left      = 16;
-    reset_fall_time = 0.0;
-    wait_cycles(56);
-    rst_n           = 1'b1;
-    reset_rise_time = $realtime;
-    @(posedge pclk);
-    #1;
-    presetn = 1'b1;
-    access(1'b0, ADDRESS_ID, 32'd0);
-    if (!apb_error) begin
-      error("first access after the power-on reset ended without PSLVERR");
-    end
-    apb_check(ADDRESS_ID);
-  endtask
-
-  // Returns just after a clock edge at which the ingress is inside a packet
-  task automatic wait_inside_packet();
-    do begin
-      /* verilator unroll_disable */
-      @(posedge clk);
-    end while (!(source_busy && source_beat > 0 && int'(current.beats) - source_beat > 2 && s_axis_tready));
-  endtask
-
-  task automatic enable_engine();
-    apb_write(ADDRESS_CTRL, 32'd1);
-  endtask
-
-  task automatic core_reset_pulse(real width);
-    $display("INFO core reset of %0.3f ns at cycle %0d", width, cycle);
-    core_resets++;
-    reset_error_pending = 1'b1;
-    reset_fall_time     = $realtime;
-    rst_n               = 1'b0;
-    #(width);
-    rst_n               = 1'b1;
-    reset_rise_time     = $realtime;
-  endtask
-
-  // Packets admitted while one lane's port is held low from idle
-  function automatic int stalled_admissions(int requests [$], int beats [$]);
-    /* verilator no_inline_task */
-    int used;
-    int packed_beats;
-    int complete;
-    int fit;
-    used     = 0;
-    complete = 0;
-    for (int i = 0; i < requests.size(); i++) begin
-      /* verilator unroll_disable */
-      used += requests[i];
-      if (used > COPIES) begin
-        break;
+    // Eight branches, two on every lane, and swap[lane] reverses that lane's slots
+    function logic [113:0] two_per_lane_entry(logic [15:0] lanes, logic [3:0] swap, int slot_a, int slot_b);
+      logic [15:0] slots;
+      bit          seen [LANES];
+      int          lane;
+      for (int l = 0; l < LANES; l++) begin
+        seen[l] = 1'b0;
       end
-      complete++;
-    end
-    packed_beats = 0;
-    fit          = 0;
-    for (int i = 0; i < beats.size(); i++) begin
-      /* verilator unroll_disable */
-      packed_beats += beats[i];
-      if (packed_beats > BUFFER_BEATS) begin
-        break;
+      for (int b = 0; b < BRANCHES; b++) begin
+        lane              = int'(lanes[2 * b +: 2]);
+        slots[2 * b +: 2] = 2'((!seen[lane]) ^ swap[lane] ? slot_a : slot_b);
+        seen[lane]        = 1'b1;
       end
-      fit++;
-    end
-    return complete + QUEUE_ENTRIES < fit ? complete + QUEUE_ENTRIES : fit;
-  endfunction
+      return make_entry(BRANCHES, lanes, slots);
+    endfunction
 
-  // Holds one lane's port low from idle and checks how far the others run ahead
-  task automatic stall_check(int lane, int indices [$], int lengths [$], int hold);
-    int     requests [$];
-    int     beats    [$];
-    int     expected;
-    longint admitted_before;
-    longint copies_before;
-    logic [113:0] entry;
-    for (int i = 0; i < indices.size(); i++) begin
-      /* verilator unroll_disable */
-      entry = current_entry(indices[i]);
-      requests.push_back(lane_copies(entry, lane) > 0 ? lane_copies(entry, lane) : 1);
-      beats.push_back(stated_beats(13'(lengths[i])));
-    end
-    expected = stalled_admissions(requests, beats);
-    if (expected >= indices.size()) begin
-      error("bench: stall scenario sends too few packets");
-    end
-    ready_percent[lane] = 0;
-    wait_cycles(2);
-    admitted_before = admitted_total;
-    copies_before   = copies_done[lane];
-    for (int i = 0; i < indices.size(); i++) begin
-      /* verilator unroll_disable */
-      send(indices[i], lengths[i], 0, 0);
-    end
-    wait_cycles(hold);
-    process_admissions(1'b1);
-    $display("INFO lane %0d held low for %0d cycles: %0d packets admitted, model %0d", lane, hold,
-             admitted_total - admitted_before, expected);
-    if (admitted_total - admitted_before != longint'(expected)) begin
-      error($sformatf("lane %0d held low: %0d packets admitted, expected %0d", lane,
-                      admitted_total - admitted_before, expected));
-    end
-    for (int other = 0; other < LANES; other++) begin
-      /* verilator unroll_disable */
-      if (other != lane && !lane_drained(other)) begin
-        error($sformatf("lane %0d held low: lane %0d has not sent every copy of the admitted packets", lane, other));
+    // Four branches, one on every lane in a random order
+    function logic [15:0] lane_permutation();
+      logic [7:0] lanes;
+      int         a;
+      logic [1:0] swap;
+      lanes = 8'b11_10_01_00;
+      for (int i = 3; i > 0; i--) begin
+        a                 = $urandom_range(i);
+        swap              = lanes[2 * a +: 2];
+        lanes[2 * a +: 2] = lanes[2 * i +: 2];
+        lanes[2 * i +: 2] = swap;
       end
-    end
-    if (copies_done[lane] != copies_before) begin
-      error($sformatf("lane %0d sent a copy while its port was held low", lane));
-    end
-  endtask
+      return {8'd0, lanes};
+    endfunction
 
-  // ==========================================================================
-  // Runs
-  // ==========================================================================
-  // Source registers, nodes of the four kinds in slots 0 to 3 of every lane
-  task automatic setup_common();
-    bring_up();
-    program_source(random_source());
-    setup_nodes(4, 8'b11_10_01_00);
-  endtask
-
-  function automatic int lanes_used(logic [113:0] entry);
-    /* verilator no_inline_task */
-    int used;
-    used = 0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      /* verilator unroll_disable */
-      if (lane_copies(entry, lane) > 0) begin
-        used++;
+    function logic [15:0] random_slots(int slots);
+      logic [15:0] chosen;
+      for (int b = 0; b < BRANCHES; b++) begin
+        chosen[2 * b +: 2] = 2'($urandom_range(slots - 1));
       end
-    end
-    return used;
-  endfunction
+      return chosen;
+    endfunction
 
-  // --------------------------------------------------------------------------
-  // First-copy latency on every lane and header length
-  // --------------------------------------------------------------------------
-  task automatic run_latency();
-    int           indices [$];
-    int           lengths [$];
-    int           expected;
-    int           index;
-    setup_common();
+    function logic [15:0] random_lane_order();
+      logic [15:0] lanes;
+      int          a;
+      int          b;
+      logic [1:0]  swap;
+      lanes = 16'b11_10_01_00_11_10_01_00;
+      for (int i = 0; i < 12; i++) begin
+        a = $urandom_range(7);
+        b = $urandom_range(7);
+        swap              = lanes[2 * a +: 2];
+        lanes[2 * a +: 2] = lanes[2 * b +: 2];
+        lanes[2 * b +: 2] = swap;
+      end
+      return lanes;
+    endfunction
 
-    // One branch on every lane, one header kind, both banks
-    for (int kind = 0; kind < 4; kind++) begin
-      /* verilator unroll_disable */
-      for (int bank = 0; bank < 2; bank++) begin
-        /* verilator unroll_disable */
-        index = 256 * bank + 16 * kind + 5;
-        program_replication(index, make_entry(4, lane_permutation(), {8{kind[1:0]}}));
+    // ========================================================================
+    // Sequencing
+    // ========================================================================
+    function logic [113:0] current_entry(int index);
+      logic [383:0] words;
+      replication_t lookup;
+      words  = model.replication_words(index);
+      lookup = model.replication_data(words[127:0]);
+      return lookup.entry;
+    endfunction
+
+    task wait_cycles(int cycles);
+      repeat (cycles) @(posedge clk);
+    endtask
+
+    task send(int index, int length, int pause, int beats);
+      stimulus_t stimulus;
+      stimulus.index       = 9'(index);
+      stimulus.length      = 13'(length);
+      stimulus.next_header = 8'($urandom);
+      stimulus.seed        = $urandom;
+      stimulus.beats       = 16'(beats > 0 ? beats : (length_valid(13'(length)) ? stated_beats(13'(length)) : 1));
+      stimulus.pause       = 8'(pause);
+      ingress_queue.push_back(stimulus);
+    endtask
+
+    task wait_drained(int limit);
+      drain_left = limit;
+      while (drain_left > 0) begin
+        @(posedge clk);
+      end
+      wait_cycles(12);
+    endtask
+
+    task all_ready();
+      for (int lane = 0; lane < LANES; lane++) begin
+        ready_percent[lane] = 100;
+      end
+    endtask
+
+    task random_ready(int low, int high);
+      for (int lane = 0; lane < LANES; lane++) begin
+        ready_percent[lane] = $urandom_range(high, low);
+      end
+    endtask
+
+    // Power-on reset, then the first access, which must end with PSLVERR
+    task bring_up();
+      all_ready();
+      model.core_reset(0);
+      core_resets     = 1;
+      reset_seen      = 1;
+      cut_left        = 16;
+      reset_fall_time = 0.0;
+      wait_cycles(56);
+      rst_n           = 1'b1;
+      reset_rise_time = $realtime;
+      @(posedge pclk);
+      #1;
+      presetn = 1'b1;
+      access(1'b0, ADDRESS_ID, 32'd0);
+      if (!apb_error) begin
+        error("first access after the power-on reset ended without PSLVERR");
+      end
+      apb_check(ADDRESS_ID);
+    endtask
+
+    // Returns just after a clock edge at which the ingress is inside a packet
+    task wait_inside_packet();
+      do begin
+        @(posedge clk);
+      end while (!(source_busy && source_beat > 0 && int'(current.beats) - source_beat > 2 && s_axis_tready));
+    endtask
+
+    task enable_engine();
+      apb_write(ADDRESS_CTRL, 32'd1);
+    endtask
+
+    task core_reset_pulse(real width);
+      $display("INFO core reset of %0.3f ns at cycle %0d", width, cycle);
+      core_resets++;
+      reset_error_pending = 1'b1;
+      reset_fall_time     = $realtime;
+      rst_n               = 1'b0;
+      #(width);
+      rst_n               = 1'b1;
+      reset_rise_time     = $realtime;
+    endtask
+
+    // Packets admitted while one lane's port is held low from idle
+    function int stalled_admissions(int requests [$], int beats [$]);
+      int used;
+      int packed_beats;
+      int complete;
+      int fit;
+      used     = 0;
+      complete = 0;
+      for (int i = 0; i < requests.size(); i++) begin
+        used += requests[i];
+        if (used > COPIES) begin
+          break;
+        end
+        complete++;
+      end
+      packed_beats = 0;
+      fit          = 0;
+      for (int i = 0; i < beats.size(); i++) begin
+        packed_beats += beats[i];
+        if (packed_beats > BUFFER_BEATS) begin
+          break;
+        end
+        fit++;
+      end
+      return complete + QUEUE_ENTRIES < fit ? complete + QUEUE_ENTRIES : fit;
+    endfunction
+
+    // Holds one lane's port low from idle and checks how far the others run ahead
+    task stall_check(int lane, int indices [$], int lengths [$], int hold);
+      int     requests [$];
+      int     beats    [$];
+      int     expected;
+      longint admitted_before;
+      longint copies_before;
+      logic [113:0] entry;
+      for (int i = 0; i < indices.size(); i++) begin
+        entry = current_entry(indices[i]);
+        requests.push_back(model.lane_copies(entry, lane) > 0 ? model.lane_copies(entry, lane) : 1);
+        beats.push_back(stated_beats(13'(lengths[i])));
+      end
+      expected = stalled_admissions(requests, beats);
+      if (expected >= indices.size()) begin
+        error("bench: stall scenario sends too few packets");
+      end
+      ready_percent[lane] = 0;
+      wait_cycles(2);
+      admitted_before = admitted_total;
+      copies_before   = copies_done[lane];
+      for (int i = 0; i < indices.size(); i++) begin
+        send(indices[i], lengths[i], 0, 0);
+      end
+      wait_cycles(hold);
+      process_admissions(1'b1);
+      $display("INFO lane %0d held low for %0d cycles: %0d packets admitted, model %0d", lane, hold,
+               admitted_total - admitted_before, expected);
+      if (admitted_total - admitted_before != longint'(expected)) begin
+        error($sformatf("lane %0d held low: %0d packets admitted, expected %0d", lane,
+                        admitted_total - admitted_before, expected));
+      end
+      for (int other = 0; other < LANES; other++) begin
+        if (other != lane && !lane_drained(other)) begin
+          error($sformatf("lane %0d held low: lane %0d has not sent every copy of the admitted packets", lane, other));
+        end
+      end
+      if (copies_done[lane] != copies_before) begin
+        error($sformatf("lane %0d sent a copy while its port was held low", lane));
+      end
+    endtask
+
+    // ========================================================================
+    // Runs
+    // ========================================================================
+    // Source registers, nodes of the four kinds in slots 0 to 3 of every lane
+    task setup_common();
+      bring_up();
+      program_source(random_source());
+      setup_nodes(4, 8'b11_10_01_00);
+    endtask
+
+    function int lanes_used(logic [113:0] entry);
+      int used;
+      used = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (model.lane_copies(entry, lane) > 0) begin
+          used++;
+        end
+      end
+      return used;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // First-copy latency on every lane and header length
+    // ------------------------------------------------------------------------
+    task run_latency();
+      int           indices [$];
+      int           lengths [$];
+      int           expected;
+      int           index;
+      setup_common();
+
+      // One branch on every lane, one header kind, both banks
+      for (int kind = 0; kind < 4; kind++) begin
+        for (int bank = 0; bank < 2; bank++) begin
+          index = 256 * bank + 16 * kind + 5;
+          program_replication(index, make_entry(4, lane_permutation(), {8{kind[1:0]}}));
+          indices.push_back(index);
+        end
+      end
+
+      // A lane's first branch late in the entry, eight branches, and one lane alone
+      program_replication('h0A3, make_entry(8, 16'b11_10_01_00_00_00_00_00, random_slots(4)));
+      indices.push_back('h0A3);
+      program_replication('h1F0, make_entry(8, random_lane_order(), random_slots(4)));
+      indices.push_back('h1F0);
+      for (int lane = 0; lane < LANES; lane++) begin
+        index = 'h140 + lane;
+        program_replication(index, make_entry(1, 16'(lane), 16'($urandom_range(3))));
         indices.push_back(index);
       end
-    end
+      enable_engine();
 
-    // A lane's first branch late in the entry, eight branches, and one lane alone
-    program_replication('h0A3, make_entry(8, 16'b11_10_01_00_00_00_00_00, random_slots(4)));
-    indices.push_back('h0A3);
-    program_replication('h1F0, make_entry(8, random_lane_order(), random_slots(4)));
-    indices.push_back('h1F0);
-    for (int lane = 0; lane < LANES; lane++) begin
-      /* verilator unroll_disable */
-      index = 'h140 + lane;
-      program_replication(index, make_entry(1, 16'(lane), 16'($urandom_range(3))));
-      indices.push_back(index);
-    end
-    enable_engine();
-
-    measure_latency = 1'b1;
-    expected        = 0;
-    for (int i = 0; i < indices.size(); i++) begin
-      /* verilator unroll_disable */
-      lengths = '{1, 1 + $urandom_range(400)};
-      if (i == 0 || i == 7) begin
-        lengths.push_back(MAX_LENGTH);
-      end
-      for (int j = 0; j < lengths.size(); j++) begin
-        /* verilator unroll_disable */
-        send(indices[i], lengths[j], 0, 0);
-        wait_drained(8000);
-        expected += lanes_used(current_entry(indices[i]));
-      end
-    end
-    measure_latency = 1'b0;
-    check_counters();
-
-    if (latency_count != expected) begin
-      error($sformatf("%0d first copies measured, %0d expected", latency_count, expected));
-    end
-    $display("INFO %0d first copies measured on idle engine", latency_count);
-    $display("FIGURE first_copy_latency %0d", latency_max);
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Sustained eight-branch 256-byte packets with 98-byte headers
-  // --------------------------------------------------------------------------
-  task automatic run_workload();
-    localparam int PACKETS = 170;
-    localparam int FIRST   = 40;
-    localparam int LAST    = 160;
-    int     indices [4];
-    longint start_cycle;
-    longint start_busy [LANES];
-    real    interval;
-    bring_up();
-    program_source(random_source());
-    setup_nodes(2, 8'b00_00_11_11);
-    indices = '{'h011, 'h122, 'h0F3, 'h1D4};
-    for (int i = 0; i < 4; i++) begin
-      /* verilator unroll_disable */
-      program_replication(indices[i], two_per_lane_entry(random_lane_order(), 4'($urandom), 0, 1));
-    end
-    enable_engine();
-    all_ready();
-
-    for (int i = 0; i < PACKETS; i++) begin
-      /* verilator unroll_disable */
-      send(indices[i % 4], 256, 0, 0);
-    end
-    while (admitted_total <= longint'(FIRST)) begin
-      /* verilator unroll_disable */
-      @(posedge clk);
-    end
-    start_cycle = cycle;
-    for (int lane = 0; lane < LANES; lane++) begin
-      /* verilator unroll_disable */
-      start_busy[lane] = busy_cycles[lane];
-    end
-    while (admitted_total <= longint'(LAST)) begin
-      /* verilator unroll_disable */
-      @(posedge clk);
-    end
-
-    // Every lane sends without an idle cycle in steady state
-    for (int lane = 0; lane < LANES; lane++) begin
-      /* verilator unroll_disable */
-      if (busy_cycles[lane] - start_busy[lane] != cycle - start_cycle) begin
-        error($sformatf("lane %0d idle for %0d of %0d cycles in steady state", lane,
-                        (cycle - start_cycle) - (busy_cycles[lane] - start_busy[lane]), cycle - start_cycle));
-      end
-    end
-    interval = real'(accept_log[LAST] - accept_log[FIRST]) / real'(LAST - FIRST);
-    wait_drained(20000);
-    check_counters();
-    if (interval > 24.0) begin
-      error($sformatf("packet interval %0.2f cycles, at most 24 allowed", interval));
-    end
-    $display("FIGURE packet_interval %0.2f", interval);
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Registers, table access and atomic updates under traffic
-  // --------------------------------------------------------------------------
-  task automatic run_tables();
-    logic [11:0]  unmapped [10];
-    logic [113:0] entry;
-    logic [113:0] versions [2];
-    logic [341:0] segment;
-    logic [63:0]  words [4];
-    logic [15:0]  lanes;
-    logic [31:0]  lower;
-    logic [31:0]  upper;
-    longint       clear_start;
-    longint       clear_end;
-    int           lane;
-    int           slot;
-    bring_up();
-    stage_junk = 1'b1;
-
-    // Registers
-    apb_write(ADDRESS_ID, $urandom);
-    apb_check(ADDRESS_ID);
-    apb_write(ADDRESS_CTRL, 32'hFFFF_FFFE);
-    apb_check(ADDRESS_CTRL);
-    apb_write(ADDRESS_CTRL, 32'h0000_0001);
-    apb_check(ADDRESS_CTRL);
-    apb_write(ADDRESS_CTRL, 32'h0000_0000);
-    apb_check(ADDRESS_CTRL);
-    apb_write(ADDRESS_TA_ADDR, 32'hFFFF_FFFF);
-    apb_check(ADDRESS_TA_ADDR);
-    apb_write(ADDRESS_TA_ADDR, $urandom);
-    apb_check(ADDRESS_TA_ADDR);
-    apb_write(ADDRESS_TA_WDATA0, $urandom);
-    apb_check(ADDRESS_TA_WDATA0);
-    apb_write(ADDRESS_TA_WDATA1, $urandom);
-    apb_check(ADDRESS_TA_WDATA1);
-    unmapped = '{12'h008, 12'h00C, 12'h02C, 12'h030, 12'h0FC, 12'h11C, 12'h130, 12'h200, 12'h7FC, 12'hFFC};
-    for (int i = 0; i < 10; i++) begin
-      /* verilator unroll_disable */
-      apb_write(unmapped[i], $urandom);
-      apb_check(unmapped[i]);
-    end
-    apb_check(ADDRESS_CTRL);
-    apb_check(ADDRESS_TA_ADDR);
-    apb_check(ADDRESS_TA_WDATA0);
-    apb_check(ADDRESS_TA_WDATA1);
-    check_counters();
-
-    // Replication table in both banks, reserved bits ignored
-    entry          = 114'({$urandom, $urandom, $urandom, $urandom});
-    program_replication('h1C3, entry);
-    table_read(TABLE_REPLICATION, 0, 0, 'h1C3);
-    table_read(TABLE_REPLICATION, 0, 1, 'h1C3);
-    entry          = 114'({$urandom, $urandom, $urandom, $urandom});
-    program_replication('h03C, entry);
-    table_read(TABLE_REPLICATION, 0, 0, 'h03C);
-    table_read(TABLE_REPLICATION, 0, 1, 'h03C);
-
-    // Read-only registers ignore writes
-    apb_write(ADDRESS_TA_RDATA0, $urandom);
-    apb_write(ADDRESS_TA_RDATA1, $urandom);
-    apb_write(ADDRESS_TA_RSTAT, 32'h3);
-    apb_check(ADDRESS_TA_RDATA0);
-    apb_check(ADDRESS_TA_RDATA1);
-    apb_check(ADDRESS_TA_RSTAT);
-    apb_check(ADDRESS_TA_CMD);
-
-    // Staging kept after a commit: one stage and one commit
-    entry[113:57]  = 57'({$urandom, $urandom});
-    program_replication('h0A5, entry);
-    table_read(TABLE_REPLICATION, 0, 0, 'h0A5);
-    table_read(TABLE_REPLICATION, 0, 1, 'h0A5);
-
-    // Raw writes
-    table_command(TABLE_REPLICATION, 0, 0, 'h0A5, OP_RAW, {$urandom, $urandom});
-    table_read(TABLE_REPLICATION, 0, 0, 'h0A5);
-    table_command(TABLE_REPLICATION, 0, 1, 'h0A5, OP_RAW, secded_encode(57'({$urandom, $urandom})) ^ 64'h20);
-    table_read(TABLE_REPLICATION, 0, 1, 'h0A5);
-
-    // Words beyond the entry and table 3 do nothing
-    table_command(TABLE_REPLICATION, 0, 2, 'h0A5, OP_RAW, {$urandom, $urandom});
-    table_command(TABLE_REPLICATION, 0, 5, 'h0A5, OP_STAGE, {$urandom, $urandom});
-    table_command(TABLE_REPLICATION, 0, 7, 'h03C, OP_COMMIT, 64'd0);
-    table_read(TABLE_REPLICATION, 0, 0, 'h0A5);
-    table_read(TABLE_REPLICATION, 0, 0, 'h03C);
-    table_read(TABLE_REPLICATION, 0, 1, 'h03C);
-    table_read(TABLE_REPLICATION, 0, 6, 'h0A5);
-    table_command(TABLE_REPLICATION, 0, 0, 'h0A6, OP_COMMIT, 64'd0);
-    table_read(TABLE_REPLICATION, 0, 1, 'h0A6);
-    table_command(2'd3, 0, 0, 'h0A5, OP_STAGE, {$urandom, $urandom});
-    table_command(2'd3, 0, 0, 'h0A5, OP_RAW, {$urandom, $urandom});
-    table_command(2'd3, 0, 0, 'h0A5, OP_COMMIT, 64'd0);
-    table_read(2'd3, 0, 0, 'h0A5);
-    table_read(TABLE_REPLICATION, 0, 0, 'h0A5);
-
-    // Segment-list tables of every lane
-    for (int l = 0; l < LANES; l++) begin
-      /* verilator unroll_disable */
-      segment          = random_segment(l);
-      segment[71:66]   = 6'($urandom);
-      segment[341:328] = 14'($urandom);
-      program_segment(l, 'h011 + l, segment);
-      for (int w = 0; w < 6; w++) begin
-        /* verilator unroll_disable */
-        if (l == 0 || w == l || w == 5) begin
-          table_read(TABLE_SEGMENT, l, w, 'h011 + l);
+      measure_latency = 1'b1;
+      expected        = 0;
+      for (int i = 0; i < indices.size(); i++) begin
+        lengths = '{1, 1 + $urandom_range(400)};
+        if (i == 0 || i == 7) begin
+          lengths.push_back(MAX_LENGTH);
+        end
+        for (int j = 0; j < lengths.size(); j++) begin
+          send(indices[i], lengths[j], 0, 0);
+          wait_drained(8000);
+          expected += lanes_used(current_entry(indices[i]));
         end
       end
-    end
-
-    // Staging held in each lane
-    table_command(TABLE_SEGMENT, 1, 2, 'h040, OP_STAGE, {$urandom, $urandom});
-    table_command(TABLE_SEGMENT, 2, 2, 'h040, OP_STAGE, {$urandom, $urandom});
-    table_command(TABLE_SEGMENT, 1, 2, 'h040, OP_COMMIT, 64'd0);
-    table_command(TABLE_SEGMENT, 2, 2, 'h040, OP_COMMIT, 64'd0);
-    table_read(TABLE_SEGMENT, 1, 2, 'h040);
-    table_read(TABLE_SEGMENT, 2, 2, 'h040);
-
-    // Index bit 8, raw writes and words beyond the entry
-    table_read(TABLE_SEGMENT, 0, 0, 'h111);
-    table_command(TABLE_SEGMENT, 3, 4, 'h014, OP_RAW, {$urandom, $urandom});
-    table_read(TABLE_SEGMENT, 3, 4, 'h014);
-    table_read(TABLE_SEGMENT, 2, 6, 'h013);
-    table_command(TABLE_SEGMENT, 2, 7, 'h013, OP_RAW, {$urandom, $urandom});
-    table_read(TABLE_SEGMENT, 2, 0, 'h013);
-
-    // Source registers: staged words take effect at the commit, in every lane
-    words[0] = {16'd0, 16'($urandom), $urandom};
-    words[1] = {$urandom, $urandom};
-    words[2] = {$urandom, $urandom};
-    words[3] = {48'd0, 16'($urandom)};
-    for (int w = 0; w < 4; w++) begin
-      /* verilator unroll_disable */
-      table_command(TABLE_SOURCE, 0, w, 0, OP_STAGE, words[w]);
-    end
-    table_read(TABLE_SOURCE, 1, 1, 0);
-    table_command(TABLE_SOURCE, 0, 3, 0, OP_COMMIT, 64'd0);
-    for (int l = 0; l < LANES; l++) begin
-      /* verilator unroll_disable */
-      for (int w = 0; w < 4; w++) begin
-        /* verilator unroll_disable */
-        if (l == 0 || w == l) begin
-          table_read(TABLE_SOURCE, l, w, 0);
-        end
-      end
-    end
-    table_command(TABLE_SOURCE, 0, 1, 0, OP_RAW, {$urandom, $urandom});
-    table_read(TABLE_SOURCE, 2, 1, 0);
-    table_read(TABLE_SOURCE, 3, 4, 0);
-
-    // Traffic and counters, each cleared by a write
-    stage_junk = 1'b0;
-    setup_nodes(2, 8'b00_00_11_01);
-    lanes       = random_lane_order();
-    versions[0] = two_per_lane_entry(lanes, 4'b0000, 0, 1);
-    versions[1] = two_per_lane_entry(lanes, 4'b1111, 0, 1);
-    program_replication('h0E1, versions[0]);
-    program_replication('h1E2, two_per_lane_entry(random_lane_order(), 4'($urandom), 0, 1));
-    enable_engine();
-    random_ready(70, 100);
-    for (int i = 0; i < 16; i++) begin
-      /* verilator unroll_disable */
-      send(i % 2 == 0 ? 'h0E1 : 'h1E2, 1 + $urandom_range(300), 0, 0);
-    end
-    wait_drained(10000);
-    check_counters();
-    for (int c = 0; c < COUNTERS; c++) begin
-      /* verilator unroll_disable */
-      apb_write(12'(int'(ADDRESS_COUNTERS) + 4 * (c < COPIES0 ? c : c + 1)), $urandom);
-    end
-    check_counters();
-
-    // Entries rewritten while in use, under full traffic
-    all_ready();
-    traffic_indices    = '{'h0E1, 'h1E2};
-    traffic_min_length = 32;
-    traffic_max_length = 320;
-    traffic_pause      = 0;
-    traffic_on         = 1'b1;
-    wait_cycles(100);
-    for (int i = 0; i < 6; i++) begin
-      /* verilator unroll_disable */
-      program_replication('h0E1, versions[(i + 1) % 2]);
-      wait_cycles(20 + $urandom_range(120));
-      if (i == 2) begin
-        clear_start = cycle;
-        apb_write(ADDRESS_COUNTERS + 12'h024, 32'd0);
-        clear_end = cycle;
-      end
-    end
-    for (int i = 0; i < 3; i++) begin
-      /* verilator unroll_disable */
-      lane    = $urandom_range(LANES - 1);
-      slot    = $urandom_range(1);
-      program_segment(lane, node_of[lane][slot], random_segment(slot_kind[slot]));
-      wait_cycles($urandom_range(100));
-    end
-    traffic_on = 1'b0;
-    wait_drained(10000);
-
-    // COPIES1 counts the copies after its clear, which fell inside the access
-    lower = 0;
-    upper = 0;
-    for (int i = 0; i < copy_log[1].size(); i++) begin
-      /* verilator unroll_disable */
-      if (copy_log[1][i] > clear_end) begin
-        lower++;
-      end
-      if (copy_log[1][i] >= clear_start - 8) begin
-        upper++;
-      end
-    end
-    transfer(1'b0, ADDRESS_COUNTERS + 12'h024, 32'd0);
-    if (apb_error || apb_rdata < lower || apb_rdata > upper) begin
-      error($sformatf("COPIES1 cleared under traffic reads %0d, expected %0d to %0d", apb_rdata, lower, upper));
-    end
-    counters[COPIES0 + 1] = apb_rdata;
-    check_counters();
-  endtask
-
-  // --------------------------------------------------------------------------
-  // SEC-DED correction and detection in both tables
-  // --------------------------------------------------------------------------
-  task automatic plant(logic [1:0] table_id, int lane, int index, int word, logic [63:0] clean, int first, int second);
-    logic [63:0] codeword;
-    codeword        = clean;
-    codeword[first] = ~codeword[first];
-    if (second >= 0) begin
-      codeword[second] = ~codeword[second];
-    end
-    table_command(table_id, lane, word, index, OP_RAW, codeword);
-    table_read(table_id, lane, word, index);
-  endtask
-
-  task automatic restore(logic [1:0] table_id, int lane, int index, int word, logic [63:0] codeword);
-    table_command(table_id, lane, word, index, OP_RAW, codeword);
-  endtask
-
-  task automatic run_secded();
-    int           first [$];
-    int           second [$];
-    int           words [$];
-    int           lanes [$];
-    logic [383:0] clean;
-    logic [113:0] empty;
-    int           node;
-    bring_up();
-    program_source(random_source());
-    setup_nodes(2, 8'($urandom));
-    program_replication('h0C7, two_per_lane_entry(random_lane_order(), 4'($urandom), 0, 1));
-    program_replication('h1B8, make_entry(4, lane_permutation(), random_slots(2)));
-    empty = 114'({$urandom, $urandom, $urandom, $urandom});
-    for (int b = 0; b < BRANCHES; b++) begin
-      /* verilator unroll_disable */
-      empty[11 * b] = 1'b0;
-    end
-    program_replication('h155, empty);
-    enable_engine();
-    random_ready(60, 100);
-
-    // Replication words: parity bit, every check bit, data bits, double errors
-    words  = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1};
-    first  = '{0, 1, 2, 4, 8, 16, 32, 3, 63, 37, 3, 0, 1, 32, 0, 16, 40, 63, 6, 0};
-    second = '{-1, -1, -1, -1, -1, -1, -1, -1, -1, -1, 5, 17, 2, 63, -1, -1, -1, -1, 7, 32};
-    clean  = replication_words('h0C7);
-    for (int i = 0; i < words.size(); i++) begin
-      /* verilator unroll_disable */
-      plant(TABLE_REPLICATION, 0, 'h0C7, words[i], clean[64 * words[i] +: 64], first[i], second[i]);
-      send('h0C7, 1 + $urandom_range(200), 0, 0);
-      send('h1B8, 1 + $urandom_range(200), 0, 0);
-      wait_drained(8000);
-      if (i == 13 || i == words.size() - 1) begin
-        restore(TABLE_REPLICATION, 0, 'h0C7, words[i], clean[64 * words[i] +: 64]);
-      end
-    end
-    check_counters();
-
-    // Segment-list words of the nodes in use, on every lane
-    words  = '{0, 1, 2, 3, 4, 5, 0, 2, 3, 5, 1, 4};
-    first  = '{0, 8, data_position(33), 32, 1, 62, 3, 0, 4, 16, 2, 63};
-    second = '{-1, -1, -1, -1, -1, -1, 9, 44, 50, 60, -1, 0};
-    for (int i = 0; i < words.size(); i++) begin
-      /* verilator unroll_disable */
-      lanes.push_back(i % LANES);
-    end
-    for (int i = 0; i < words.size(); i++) begin
-      /* verilator unroll_disable */
-      node  = node_of[lanes[i]][i % 2];
-      clean = segment_words(lanes[i], node);
-      plant(TABLE_SEGMENT, lanes[i], node, words[i], clean[64 * words[i] +: 64], first[i], second[i]);
-      send('h0C7, 1 + $urandom_range(300), 0, 0);
-      send('h1B8, 1 + $urandom_range(300), 0, 0);
-      wait_drained(8000);
-      restore(TABLE_SEGMENT, lanes[i], node, words[i], clean[64 * words[i] +: 64]);
-    end
-    check_counters();
-
-    // Dropped packets give back their payload-buffer space
-    for (int i = 0; i < 20; i++) begin
-      /* verilator unroll_disable */
-      send('h155, 200 + $urandom_range(56), 0, 0);
-    end
-    wait_drained(8000);
-    clean = replication_words('h0C7);
-    plant(TABLE_REPLICATION, 0, 'h0C7, 1, clean[127:64], 12, 30);
-    for (int i = 0; i < 20; i++) begin
-      /* verilator unroll_disable */
-      send('h0C7, 200 + $urandom_range(56), 0, 0);
-    end
-    wait_drained(8000);
-    restore(TABLE_REPLICATION, 0, 'h0C7, 1, clean[127:64]);
-    send('h1B8, MAX_LENGTH, 0, 0);
-    send('h0C7, MAX_LENGTH, 0, 0);
-    wait_drained(8000);
-    check_counters();
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Egress back-pressure and a stalled port
-  // --------------------------------------------------------------------------
-  task automatic run_backpressure();
-    int indices [$];
-    int lengths [$];
-    setup_common();
-    program_replication('h033, two_per_lane_entry(random_lane_order(), 4'($urandom), $urandom_range(1), 2 + $urandom_range(1)));
-    program_replication('h144, make_entry(4, lane_permutation(), random_slots(4)));
-    program_replication('h0D5, make_entry(3, 16'b11_10_00, random_slots(4)));
-    enable_engine();
-
-    // Random tready on every lane
-    random_ready(20, 90);
-    for (int i = 0; i < 50; i++) begin
-      /* verilator unroll_disable */
-      send(i % 3 == 0 ? 'h033 : (i % 3 == 1 ? 'h144 : 'h0D5), 1 + $urandom_range(700), $urandom_range(15), 0);
-    end
-    wait_drained(20000);
-
-    // Lane 3 held low from idle: one request per packet, so p = 3
-    all_ready();
-    indices = {};
-    lengths = {};
-    for (int i = 0; i < 12; i++) begin
-      /* verilator unroll_disable */
-      indices.push_back('h144);
-      lengths.push_back(1 + $urandom_range(255));
-    end
-    stall_check(3, indices, lengths, 2000);
-    ready_percent[3] = 60;
-    wait_drained(10000);
-
-    // Lane 1 held low: a copy, a no-copy request, then two copies
-    all_ready();
-    indices = '{'h144, 'h0D5, 'h033};
-    lengths = '{1 + $urandom_range(255), 1 + $urandom_range(255), 1 + $urandom_range(255)};
-    for (int i = 0; i < 8; i++) begin
-      /* verilator unroll_disable */
-      indices.push_back('h144);
-      lengths.push_back(1 + $urandom_range(255));
-    end
-    stall_check(1, indices, lengths, 800);
-    ready_percent[1] = 100;
-    wait_drained(10000);
-
-    // Heavy back-pressure
-    random_ready(5, 40);
-    for (int i = 0; i < 30; i++) begin
-      /* verilator unroll_disable */
-      send(i % 2 == 0 ? 'h033 : 'h144, 1 + $urandom_range(500), 0, 0);
-    end
-    wait_drained(40000);
-    check_counters();
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Ingress pauses, every length class and a full payload buffer
-  // --------------------------------------------------------------------------
-  task automatic run_ingress();
-    longint admitted_earlier;
-    int indices [$];
-    int lengths [$];
-    int choice [3];
-    setup_common();
-    program_replication('h077, two_per_lane_entry(random_lane_order(), 4'($urandom), $urandom_range(1), 2 + $urandom_range(1)));
-    program_replication('h1A0, make_entry(4, lane_permutation(), random_slots(4)));
-    program_replication('h0B1, make_entry(2, 16'($urandom), random_slots(4)));
-    choice = '{'h077, 'h1A0, 'h0B1};
-    enable_engine();
-
-    // Lengths at every beat boundary, with pauses
-    random_ready(70, 100);
-    lengths = '{1, 2, 31, 32, 33, 63, 64, 65, 255, 256, 257, 1000, 2047, 4064, 4065, 4095, 4096};
-    for (int i = 0; i < 12; i++) begin
-      /* verilator unroll_disable */
-      lengths.push_back($urandom_range(3) == 0 ? 1 + $urandom_range(4095) : 1 + $urandom_range(300));
-    end
-    for (int i = 0; i < lengths.size(); i++) begin
-      /* verilator unroll_disable */
-      send(choice[$urandom_range(2)], lengths[i], $urandom_range(60), 0);
-    end
-    wait_drained(40000);
-
-    // Lane 0 held low with 40-beat packets: the buffer binds before the queue
-    all_ready();
-    indices = {};
-    lengths = {};
-    for (int i = 0; i < 6; i++) begin
-      /* verilator unroll_disable */
-      indices.push_back('h1A0);
-      lengths.push_back(1249 + $urandom_range(31));
-    end
-    stall_check(0, indices, lengths, 600);
-    ready_percent[0] = 100;
-    wait_drained(10000);
-
-    // Lane 2 held low with packets that fill the buffer exactly
-    indices = '{'h1A0, 'h1A0, 'h1A0, 'h1A0, 'h1A0};
-    lengths = '{2048, 1024, 993, 1, 1};
-    stall_check(2, indices, lengths, 600);
-    ready_percent[2] = 100;
-    wait_drained(10000);
-
-    // Enable cleared inside a packet: that packet completes, the next waits
-    random_ready(70, 100);
-    send(choice[0], MAX_LENGTH, 50, 0);
-    send(choice[1], 1 + $urandom_range(300), 0, 0);
-    admitted_earlier = admitted_total;
-    while (admitted_total == admitted_earlier) begin
-      /* verilator unroll_disable */
-      @(posedge clk);
-    end
-    apb_write(ADDRESS_CTRL, 32'd0);
-    wait_cycles(400);
-    if (admitted_total != admitted_earlier + 1 || source_beat != 0) begin
-      error("packet admitted while the engine was disabled");
-    end
-    enable_engine();
-    wait_drained(20000);
-
-    // Largest packets back to back
-    random_ready(80, 100);
-    for (int i = 0; i < 3; i++) begin
-      /* verilator unroll_disable */
-      send(choice[i], MAX_LENGTH, 10 * i, 0);
-    end
-    wait_drained(20000);
-    check_counters();
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Length errors
-  // --------------------------------------------------------------------------
-  task automatic run_length();
-    int index [2];
-    setup_common();
-    index = '{'h0C0, 'h1C1};
-    program_replication(index[0], make_entry(4, lane_permutation(), random_slots(4)));
-    program_replication(index[1], two_per_lane_entry(random_lane_order(), 4'($urandom), 0, 3));
-    enable_engine();
-    random_ready(60, 100);
-
-    for (int round = 0; round < 2; round++) begin
-      /* verilator unroll_disable */
-      send(index[0], 100, 0, 0);
-      send(index[1], 200, 0, 3);
-      send(index[0], 33, 0, 0);
-      send(index[1], 10, 0, 3);
-      send(index[0], 0, 0, 1);
-      send(index[1], 64, 0, 0);
-      send(index[0], 0, 0, 3);
-      send(index[1], 4097, 0, 2);
-      send(index[0], 8191, 0, 1);
-      send(index[0], 4096, 0, 1);
-      send(index[1], 33, 0, 1);
-      send(index[0], 4096, 0, 130);
-      send(index[1], 32, 0, 2);
-      send(index[0], 1, 0, 0);
-      for (int i = 0; i < 10; i++) begin
-        /* verilator unroll_disable */
-        case ($urandom_range(3))
-          0: send(index[i % 2], 1 + $urandom_range(600), 0, 0);
-          1: send(index[i % 2], 33 + $urandom_range(600), 0, 1 + $urandom_range(1));
-          2: send(index[i % 2], 1 + $urandom_range(600), 0, 22 + $urandom_range(3));
-          default: send(index[i % 2], $urandom_range(1) == 0 ? 0 : 4097 + $urandom_range(4094), 0, 1 + $urandom_range(4));
-        endcase
-      end
-      for (int i = 0; i < ingress_queue.size(); i++) begin
-        /* verilator unroll_disable */
-        ingress_queue[i].pause = 8'(round * 30);
-      end
-      wait_drained(30000);
+      measure_latency = 1'b0;
       check_counters();
-    end
-  endtask
 
-  // --------------------------------------------------------------------------
-  // Core reset alone: in traffic, shorter than a cycle, first cycle after
-  // --------------------------------------------------------------------------
-  task automatic run_core_reset();
-    int          indices [$];
-    int          lengths [$];
-    setup_common();
-    program_replication('h0E8, two_per_lane_entry(random_lane_order(), 4'($urandom), 0, 1 + $urandom_range(2)));
-    program_replication('h1E4, make_entry(4, lane_permutation(), random_slots(4)));
-    enable_engine();
-    random_ready(50, 100);
-
-    // Reset in mid-traffic, copies cut without tlast
-    traffic_indices    = '{'h0E8, 'h1E4};
-    traffic_min_length = 1;
-    traffic_max_length = 1500;
-    traffic_pause      = 10;
-    traffic_on         = 1'b1;
-    wait_cycles(700);
-    wait_inside_packet();
-    #(real'($urandom_range(900)) / 1000.0);
-    traffic_on = 1'b0;
-    ingress_queue.delete();
-    fork
-      core_reset_pulse(24.0);
-      begin
-        #1.0;
-        send('h1E4, 100, 0, 0);
+      if (latency_count != expected) begin
+        error($sformatf("%0d first copies measured, %0d expected", latency_count, expected));
       end
-    join
+      $display("INFO %0d first copies measured on idle engine", latency_count);
+      $display("FIGURE first_copy_latency %0d", latency_max);
+    endtask
 
-    // First cycle after the reset: the waiting packet is held, the access fails
-    access(1'b0, ADDRESS_ID, 32'd0);
-    if (!apb_error) begin
-      error("access in the first cycle after a core reset ended without PSLVERR");
-    end
-    apb_check(ADDRESS_CTRL);
-    check_counters();
-    table_read(TABLE_SOURCE, 1, 1, 0);
-    table_read(TABLE_REPLICATION, 0, 0, 'h1E4);
-    table_read(TABLE_SEGMENT, 2, 5, node_of[2][3]);
-    if (source_beat != 0 || !source_busy) begin
-      error("bench: packet after the reset is not waiting at the port");
-    end
-
-    // Enable: the waiting packet goes out with cleared source registers
-    enable_engine();
-    wait_drained(10000);
-    program_source(random_source());
-    for (int i = 0; i < 20; i++) begin
-      /* verilator unroll_disable */
-      send(i % 2 == 0 ? 'h0E8 : 'h1E4, 1 + $urandom_range(800), 5, 0);
-    end
-    wait_drained(20000);
-    check_counters();
-
-    // Pulse shorter than a cycle while lanes are busy
-    ready_percent    = '{40, 50, 0, 70};
-    traffic_min_length = 300;
-    traffic_max_length = 2000;
-    traffic_pause      = 0;
-    traffic_on         = 1'b1;
-    wait_cycles(500);
-    traffic_on = 1'b0;
-    ingress_queue.delete();
-    @(posedge clk);
-    #(clk_period * 0.25);
-    core_reset_pulse(clk_period * 0.4);
-    all_ready();
-    wait_cycles(40);
-    enable_engine();
-    program_source(random_source());
-
-    // An extra credit or buffer space would let one more packet in
-    indices = {};
-    lengths = {};
-    for (int i = 0; i < 11; i++) begin
-      /* verilator unroll_disable */
-      indices.push_back('h1E4);
-      lengths.push_back(1 + $urandom_range(255));
-    end
-    stall_check(2, indices, lengths, 600);
-    ready_percent[2] = 100;
-    wait_drained(10000);
-    indices = {};
-    lengths = {};
-    for (int i = 0; i < 5; i++) begin
-      /* verilator unroll_disable */
-      indices.push_back('h1E4);
-      lengths.push_back(1249 + $urandom_range(31));
-    end
-    stall_check(1, indices, lengths, 600);
-    ready_percent[1] = 100;
-    wait_drained(10000);
-
-    // Pulse across a clock edge, then the ingress in its first cycle
-    ready_percent = '{100, 30, 100, 60};
-    traffic_on    = 1'b1;
-    traffic_min_length = 1;
-    traffic_max_length = 600;
-    wait_cycles(300);
-    wait_inside_packet();
-    traffic_on = 1'b0;
-    ingress_queue.delete();
-    #(clk_period * 0.8);
-    fork
-      core_reset_pulse(clk_period * 0.5);
-      begin
-        #0.1;
-        send('h0E8, 64, 0, 0);
+    // ------------------------------------------------------------------------
+    // Sustained eight-branch 256-byte packets with 98-byte headers
+    // ------------------------------------------------------------------------
+    task run_workload();
+      localparam int PACKETS = 170;
+      localparam int FIRST   = 40;
+      localparam int LAST    = 160;
+      int     indices [4];
+      longint start_cycle;
+      longint start_busy [LANES];
+      real    interval;
+      bring_up();
+      program_source(random_source());
+      setup_nodes(2, 8'b00_00_11_11);
+      indices = '{'h011, 'h122, 'h0F3, 'h1D4};
+      for (int i = 0; i < 4; i++) begin
+        program_replication(indices[i], two_per_lane_entry(random_lane_order(), 4'($urandom), 0, 1));
       end
-    join
-    wait_cycles(30);
-    enable_engine();
-    wait_drained(10000);
-    check_counters();
-  endtask
+      enable_engine();
+      all_ready();
 
-  // --------------------------------------------------------------------------
-  // Core reset against APB commands and reads
-  // --------------------------------------------------------------------------
-  task automatic run_core_reset_apb();
-    logic [113:0] values [2];
-    logic [113:0] entry;
-    logic [383:0] words;
-    logic [63:0]  previous;
-    bit           command_error;
-    bit           read_error;
-    int           failed;
-    int           finished;
-    real          offset;
-    bring_up();
-    program_replication(0, {57'd0, 57'({$urandom, $urandom}) | 57'd1});
-    values[0] = {57'd0, 57'({$urandom, $urandom}) | 57'd2};
-    values[1] = {57'd0, 57'({$urandom, $urandom}) | 57'd4};
-    program_replication('h1A5, values[0]);
+      for (int i = 0; i < PACKETS; i++) begin
+        send(indices[i % 4], 256, 0, 0);
+      end
+      while (admitted_total <= longint'(FIRST)) begin
+        @(posedge clk);
+      end
+      start_cycle = cycle;
+      for (int lane = 0; lane < LANES; lane++) begin
+        start_busy[lane] = busy_cycles[lane];
+      end
+      while (admitted_total <= longint'(LAST)) begin
+        @(posedge clk);
+      end
 
-    // Core reset inside a command write
-    failed   = 0;
-    finished = 0;
-    for (int i = 0; i < 16; i++) begin
-      /* verilator unroll_disable */
-      entry    = current_entry('h1A5) == values[0] ? values[1] : values[0];
-      words    = replication_words('h1A5);
-      previous = words[63:0];
-      table_command(TABLE_REPLICATION, 0, 0, 'h1A5, OP_STAGE, {7'd0, entry[56:0]});
-      offset = 1.5 + 3.1 * i;
-      fork
-        begin
-          access(1'b1, ADDRESS_TA_CMD, {30'd0, OP_COMMIT});
-          command_error = apb_error;
+      // Every lane sends without an idle cycle in steady state
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (busy_cycles[lane] - start_busy[lane] != cycle - start_cycle) begin
+          error($sformatf("lane %0d idle for %0d of %0d cycles in steady state", lane,
+                          (cycle - start_cycle) - (busy_cycles[lane] - start_busy[lane]), cycle - start_cycle));
         end
+      end
+      interval = real'(accept_log[LAST] - accept_log[FIRST]) / real'(LAST - FIRST);
+      wait_drained(20000);
+      check_counters();
+      if (interval > 24.0) begin
+        error($sformatf("packet interval %0.2f cycles, at most 24 allowed", interval));
+      end
+      $display("FIGURE packet_interval %0.2f", interval);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Registers, table access and atomic updates under traffic
+    // ------------------------------------------------------------------------
+    task run_tables();
+      logic [11:0]  unmapped [14];
+      logic [113:0] entry;
+      logic [113:0] versions [2];
+      logic [341:0] segment;
+      logic [63:0]  words [4];
+      logic [15:0]  lanes;
+      logic [31:0]  lower;
+      logic [31:0]  upper;
+      longint       clear_start;
+      longint       clear_end;
+      int           lane;
+      int           slot;
+      bring_up();
+      stage_junk = 1'b1;
+
+      // Registers
+      apb_write(ADDRESS_ID, $urandom);
+      apb_check(ADDRESS_ID);
+      apb_write(ADDRESS_CTRL, 32'hFFFF_FFFE);
+      apb_check(ADDRESS_CTRL);
+      apb_write(ADDRESS_CTRL, 32'h0000_0001);
+      apb_check(ADDRESS_CTRL);
+      apb_write(ADDRESS_CTRL, 32'h0000_0000);
+      apb_check(ADDRESS_CTRL);
+      apb_write(ADDRESS_TA_ADDR, 32'hFFFF_FFFF);
+      apb_check(ADDRESS_TA_ADDR);
+      apb_write(ADDRESS_TA_ADDR, $urandom);
+      apb_check(ADDRESS_TA_ADDR);
+      apb_write(ADDRESS_TA_WDATA0, $urandom);
+      apb_check(ADDRESS_TA_WDATA0);
+      apb_write(ADDRESS_TA_WDATA1, $urandom);
+      apb_check(ADDRESS_TA_WDATA1);
+      unmapped = '{12'h008, 12'h00C, 12'h02C, 12'h030, 12'h0FC, 12'h11C, 12'h130, 12'h200, 12'h7FC, 12'hFFC,
+                   12'h006, 12'h011, 12'h01F, 12'h101};
+      for (int i = 0; i < 14; i++) begin
+        apb_write(unmapped[i], $urandom);
+        apb_check(unmapped[i]);
+      end
+      apb_check(ADDRESS_CTRL);
+      apb_check(ADDRESS_TA_ADDR);
+      apb_check(ADDRESS_TA_WDATA0);
+      apb_check(ADDRESS_TA_WDATA1);
+      check_counters();
+
+      // Replication table in both banks, reserved bits ignored
+      entry          = 114'({$urandom, $urandom, $urandom, $urandom});
+      program_replication('h1C3, entry);
+      table_read(TABLE_REPLICATION, 0, 0, 'h1C3);
+      table_read(TABLE_REPLICATION, 0, 1, 'h1C3);
+      entry          = 114'({$urandom, $urandom, $urandom, $urandom});
+      program_replication('h03C, entry);
+      table_read(TABLE_REPLICATION, 0, 0, 'h03C);
+      table_read(TABLE_REPLICATION, 0, 1, 'h03C);
+
+      // Read-only registers ignore writes
+      apb_write(ADDRESS_TA_RDATA0, $urandom);
+      apb_write(ADDRESS_TA_RDATA1, $urandom);
+      apb_write(ADDRESS_TA_RSTAT, 32'h3);
+      apb_check(ADDRESS_TA_RDATA0);
+      apb_check(ADDRESS_TA_RDATA1);
+      apb_check(ADDRESS_TA_RSTAT);
+      apb_check(ADDRESS_TA_CMD);
+
+      // Staging kept after a commit: one stage and one commit
+      entry[113:57]  = 57'({$urandom, $urandom});
+      program_replication('h0A5, entry);
+      table_read(TABLE_REPLICATION, 0, 0, 'h0A5);
+      table_read(TABLE_REPLICATION, 0, 1, 'h0A5);
+
+      // Raw writes
+      table_command(TABLE_REPLICATION, 0, 0, 'h0A5, OP_RAW, {$urandom, $urandom});
+      table_read(TABLE_REPLICATION, 0, 0, 'h0A5);
+      table_command(TABLE_REPLICATION, 0, 1, 'h0A5, OP_RAW, model.secded_encode(57'({$urandom, $urandom})) ^ 64'h20);
+      table_read(TABLE_REPLICATION, 0, 1, 'h0A5);
+
+      // Words beyond the entry and table 3 do nothing
+      table_command(TABLE_REPLICATION, 0, 2, 'h0A5, OP_RAW, {$urandom, $urandom});
+      table_command(TABLE_REPLICATION, 0, 5, 'h0A5, OP_STAGE, {$urandom, $urandom});
+      table_command(TABLE_REPLICATION, 0, 7, 'h03C, OP_COMMIT, 64'd0);
+      table_read(TABLE_REPLICATION, 0, 0, 'h0A5);
+      table_read(TABLE_REPLICATION, 0, 0, 'h03C);
+      table_read(TABLE_REPLICATION, 0, 1, 'h03C);
+      table_read(TABLE_REPLICATION, 0, 6, 'h0A5);
+      table_command(TABLE_REPLICATION, 0, 0, 'h0A6, OP_COMMIT, 64'd0);
+      table_read(TABLE_REPLICATION, 0, 1, 'h0A6);
+      table_command(2'd3, 0, 0, 'h0A5, OP_STAGE, {$urandom, $urandom});
+      table_command(2'd3, 0, 0, 'h0A5, OP_RAW, {$urandom, $urandom});
+      table_command(2'd3, 0, 0, 'h0A5, OP_COMMIT, 64'd0);
+      table_read(2'd3, 0, 0, 'h0A5);
+      table_read(TABLE_REPLICATION, 0, 0, 'h0A5);
+
+      // Segment-list tables of every lane
+      for (int l = 0; l < LANES; l++) begin
+        segment          = random_segment(l);
+        segment[71:66]   = 6'($urandom);
+        segment[341:328] = 14'($urandom);
+        program_segment(l, 'h011 + l, segment);
+        for (int w = 0; w < 6; w++) begin
+          if (l == 0 || w == l || w == 5) begin
+            table_read(TABLE_SEGMENT, l, w, 'h011 + l);
+          end
+        end
+      end
+
+      // Staging held in each lane
+      table_command(TABLE_SEGMENT, 1, 2, 'h040, OP_STAGE, {$urandom, $urandom});
+      table_command(TABLE_SEGMENT, 2, 2, 'h040, OP_STAGE, {$urandom, $urandom});
+      table_command(TABLE_SEGMENT, 1, 2, 'h040, OP_COMMIT, 64'd0);
+      table_command(TABLE_SEGMENT, 2, 2, 'h040, OP_COMMIT, 64'd0);
+      table_read(TABLE_SEGMENT, 1, 2, 'h040);
+      table_read(TABLE_SEGMENT, 2, 2, 'h040);
+
+      // Index bit 8, raw writes and words beyond the entry
+      table_read(TABLE_SEGMENT, 0, 0, 'h111);
+      table_command(TABLE_SEGMENT, 3, 4, 'h014, OP_RAW, {$urandom, $urandom});
+      table_read(TABLE_SEGMENT, 3, 4, 'h014);
+      table_read(TABLE_SEGMENT, 2, 6, 'h013);
+      table_command(TABLE_SEGMENT, 2, 7, 'h013, OP_RAW, {$urandom, $urandom});
+      table_read(TABLE_SEGMENT, 2, 0, 'h013);
+
+      // Source registers: staged words take effect at the commit, in every lane
+      words[0] = {16'd0, 16'($urandom), $urandom};
+      words[1] = {$urandom, $urandom};
+      words[2] = {$urandom, $urandom};
+      words[3] = {48'd0, 16'($urandom)};
+      for (int w = 0; w < 4; w++) begin
+        table_command(TABLE_SOURCE, 0, w, 0, OP_STAGE, words[w]);
+      end
+      table_read(TABLE_SOURCE, 1, 1, 0);
+      table_command(TABLE_SOURCE, 0, 3, 0, OP_COMMIT, 64'd0);
+      for (int l = 0; l < LANES; l++) begin
+        for (int w = 0; w < 4; w++) begin
+          if (l == 0 || w == l) begin
+            table_read(TABLE_SOURCE, l, w, 0);
+          end
+        end
+      end
+      table_command(TABLE_SOURCE, 0, 1, 0, OP_RAW, {$urandom, $urandom});
+      table_read(TABLE_SOURCE, 2, 1, 0);
+      table_read(TABLE_SOURCE, 3, 4, 0);
+
+      // Traffic and counters, each cleared by a write
+      stage_junk = 1'b0;
+      setup_nodes(2, 8'b00_00_11_01);
+      lanes       = random_lane_order();
+      versions[0] = two_per_lane_entry(lanes, 4'b0000, 0, 1);
+      versions[1] = two_per_lane_entry(lanes, 4'b1111, 0, 1);
+      program_replication('h0E1, versions[0]);
+      program_replication('h1E2, two_per_lane_entry(random_lane_order(), 4'($urandom), 0, 1));
+      enable_engine();
+      random_ready(70, 100);
+      for (int i = 0; i < 16; i++) begin
+        send(i % 2 == 0 ? 'h0E1 : 'h1E2, 1 + $urandom_range(300), 0, 0);
+      end
+      wait_drained(10000);
+      check_counters();
+      for (int c = 0; c < COUNTERS; c++) begin
+        apb_write(12'(int'(ADDRESS_COUNTERS) + 4 * (c < COPIES0 ? c : c + 1)), $urandom);
+      end
+      check_counters();
+
+      // Entries rewritten while in use, under full traffic
+      all_ready();
+      traffic_indices    = '{'h0E1, 'h1E2};
+      traffic_min_length = 32;
+      traffic_max_length = 320;
+      traffic_pause      = 0;
+      traffic_on         = 1'b1;
+      wait_cycles(100);
+      for (int i = 0; i < 6; i++) begin
+        program_replication('h0E1, versions[(i + 1) % 2]);
+        wait_cycles(20 + $urandom_range(120));
+        if (i == 2) begin
+          clear_start = cycle;
+          apb_write(ADDRESS_COUNTERS + 12'h024, 32'd0);
+          clear_end = cycle;
+        end
+      end
+      for (int i = 0; i < 3; i++) begin
+        lane    = $urandom_range(LANES - 1);
+        slot    = $urandom_range(1);
+        program_segment(lane, node_of[lane][slot], random_segment(slot_kind[slot]));
+        wait_cycles($urandom_range(100));
+      end
+      traffic_on = 1'b0;
+      wait_drained(10000);
+
+      // COPIES1 counts the copies after its clear, which fell inside the access
+      lower = 0;
+      upper = 0;
+      for (int i = 0; i < copy_log[1].size(); i++) begin
+        if (copy_log[1][i] > clear_end) begin
+          lower++;
+        end
+        if (copy_log[1][i] >= clear_start - 8) begin
+          upper++;
+        end
+      end
+      transfer(1'b0, ADDRESS_COUNTERS + 12'h024, 32'd0);
+      if (apb_error || apb_rdata < lower || apb_rdata > upper) begin
+        error($sformatf("COPIES1 cleared under traffic reads %0d, expected %0d to %0d", apb_rdata, lower, upper));
+      end
+      model.counters[COPIES0 + 1] = apb_rdata;
+      check_counters();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // SEC-DED correction and detection in both tables
+    // ------------------------------------------------------------------------
+    task plant(logic [1:0] table_id, int lane, int index, int word, logic [63:0] clean, int first, int second);
+      logic [63:0] codeword;
+      codeword        = clean;
+      codeword[first] = ~codeword[first];
+      if (second >= 0) begin
+        codeword[second] = ~codeword[second];
+      end
+      table_command(table_id, lane, word, index, OP_RAW, codeword);
+      table_read(table_id, lane, word, index);
+    endtask
+
+    task restore(logic [1:0] table_id, int lane, int index, int word, logic [63:0] codeword);
+      table_command(table_id, lane, word, index, OP_RAW, codeword);
+    endtask
+
+    task run_secded();
+      int           first [$];
+      int           second [$];
+      int           words [$];
+      int           lanes [$];
+      logic [383:0] clean;
+      logic [113:0] empty;
+      int           node;
+      bring_up();
+      program_source(random_source());
+      setup_nodes(2, 8'($urandom));
+      program_replication('h0C7, two_per_lane_entry(random_lane_order(), 4'($urandom), 0, 1));
+      program_replication('h1B8, make_entry(4, lane_permutation(), random_slots(2)));
+      empty = 114'({$urandom, $urandom, $urandom, $urandom});
+      for (int b = 0; b < BRANCHES; b++) begin
+        empty[11 * b] = 1'b0;
+      end
+      program_replication('h155, empty);
+      enable_engine();
+      random_ready(60, 100);
+
+      // Replication words: parity bit, every check bit, data bits, double errors
+      words  = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1};
+      first  = '{0, 1, 2, 4, 8, 16, 32, 3, 63, 37, 3, 0, 1, 32, 0, 16, 40, 63, 6, 0};
+      second = '{-1, -1, -1, -1, -1, -1, -1, -1, -1, -1, 5, 17, 2, 63, -1, -1, -1, -1, 7, 32};
+      clean  = model.replication_words('h0C7);
+      for (int i = 0; i < words.size(); i++) begin
+        plant(TABLE_REPLICATION, 0, 'h0C7, words[i], clean[64 * words[i] +: 64], first[i], second[i]);
+        send('h0C7, 1 + $urandom_range(200), 0, 0);
+        send('h1B8, 1 + $urandom_range(200), 0, 0);
+        wait_drained(8000);
+        if (i == 13 || i == words.size() - 1) begin
+          restore(TABLE_REPLICATION, 0, 'h0C7, words[i], clean[64 * words[i] +: 64]);
+        end
+      end
+      check_counters();
+
+      // Segment-list words of the nodes in use, on every lane
+      words  = '{0, 1, 2, 3, 4, 5, 0, 2, 3, 5, 1, 4};
+      first  = '{0, 8, model.data_position(33), 32, 1, 62, 3, 0, 4, 16, 2, 63};
+      second = '{-1, -1, -1, -1, -1, -1, 9, 44, 50, 60, -1, 0};
+      for (int i = 0; i < words.size(); i++) begin
+        lanes.push_back(i % LANES);
+      end
+      for (int i = 0; i < words.size(); i++) begin
+        node  = node_of[lanes[i]][i % 2];
+        clean = model.segment_words(lanes[i], node);
+        plant(TABLE_SEGMENT, lanes[i], node, words[i], clean[64 * words[i] +: 64], first[i], second[i]);
+        send('h0C7, 1 + $urandom_range(300), 0, 0);
+        send('h1B8, 1 + $urandom_range(300), 0, 0);
+        wait_drained(8000);
+        restore(TABLE_SEGMENT, lanes[i], node, words[i], clean[64 * words[i] +: 64]);
+      end
+      check_counters();
+
+      // Dropped packets give back their payload-buffer space
+      for (int i = 0; i < 20; i++) begin
+        send('h155, 200 + $urandom_range(56), 0, 0);
+      end
+      wait_drained(8000);
+      clean = model.replication_words('h0C7);
+      plant(TABLE_REPLICATION, 0, 'h0C7, 1, clean[127:64], 12, 30);
+      for (int i = 0; i < 20; i++) begin
+        send('h0C7, 200 + $urandom_range(56), 0, 0);
+      end
+      wait_drained(8000);
+      restore(TABLE_REPLICATION, 0, 'h0C7, 1, clean[127:64]);
+      send('h1B8, MAX_LENGTH, 0, 0);
+      send('h0C7, MAX_LENGTH, 0, 0);
+      wait_drained(8000);
+      check_counters();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Egress back-pressure and a stalled port
+    // ------------------------------------------------------------------------
+    task run_backpressure();
+      int indices [$];
+      int lengths [$];
+      setup_common();
+      program_replication('h033, two_per_lane_entry(random_lane_order(), 4'($urandom), $urandom_range(1),
+                                                   2 + $urandom_range(1)));
+      program_replication('h144, make_entry(4, lane_permutation(), random_slots(4)));
+      program_replication('h0D5, make_entry(3, 16'b11_10_00, random_slots(4)));
+      enable_engine();
+
+      // Random tready on every lane
+      random_ready(20, 90);
+      for (int i = 0; i < 50; i++) begin
+        send(i % 3 == 0 ? 'h033 : (i % 3 == 1 ? 'h144 : 'h0D5), 1 + $urandom_range(700), $urandom_range(15), 0);
+      end
+      wait_drained(20000);
+
+      // Lane 3 held low from idle: one request per packet, so p = 3
+      all_ready();
+      indices = {};
+      lengths = {};
+      for (int i = 0; i < 12; i++) begin
+        indices.push_back('h144);
+        lengths.push_back(1 + $urandom_range(255));
+      end
+      stall_check(3, indices, lengths, 2000);
+      ready_percent[3] = 60;
+      wait_drained(10000);
+
+      // Lane 1 held low: a copy, a no-copy request, then two copies
+      all_ready();
+      indices = '{'h144, 'h0D5, 'h033};
+      lengths = '{1 + $urandom_range(255), 1 + $urandom_range(255), 1 + $urandom_range(255)};
+      for (int i = 0; i < 8; i++) begin
+        indices.push_back('h144);
+        lengths.push_back(1 + $urandom_range(255));
+      end
+      stall_check(1, indices, lengths, 800);
+      ready_percent[1] = 100;
+      wait_drained(10000);
+
+      // Heavy back-pressure
+      random_ready(5, 40);
+      for (int i = 0; i < 30; i++) begin
+        send(i % 2 == 0 ? 'h033 : 'h144, 1 + $urandom_range(500), 0, 0);
+      end
+      wait_drained(40000);
+      check_counters();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Ingress pauses, every length class and a full payload buffer
+    // ------------------------------------------------------------------------
+    task run_ingress();
+      longint admitted_earlier;
+      int indices [$];
+      int lengths [$];
+      int choice [3];
+      setup_common();
+      program_replication('h077, two_per_lane_entry(random_lane_order(), 4'($urandom), $urandom_range(1),
+                                                   2 + $urandom_range(1)));
+      program_replication('h1A0, make_entry(4, lane_permutation(), random_slots(4)));
+      program_replication('h0B1, make_entry(2, 16'($urandom), random_slots(4)));
+      choice = '{'h077, 'h1A0, 'h0B1};
+      enable_engine();
+
+      // Lengths at every beat boundary, with pauses
+      random_ready(70, 100);
+      lengths = '{1, 2, 31, 32, 33, 63, 64, 65, 255, 256, 257, 1000, 2047, 4064, 4065, 4095, 4096};
+      for (int i = 0; i < 12; i++) begin
+        lengths.push_back($urandom_range(3) == 0 ? 1 + $urandom_range(4095) : 1 + $urandom_range(300));
+      end
+      for (int i = 0; i < lengths.size(); i++) begin
+        send(choice[$urandom_range(2)], lengths[i], $urandom_range(60), 0);
+      end
+      wait_drained(40000);
+
+      // Lane 0 held low with 40-beat packets: the buffer binds before the queue
+      all_ready();
+      indices = {};
+      lengths = {};
+      for (int i = 0; i < 6; i++) begin
+        indices.push_back('h1A0);
+        lengths.push_back(1249 + $urandom_range(31));
+      end
+      stall_check(0, indices, lengths, 600);
+      ready_percent[0] = 100;
+      wait_drained(10000);
+
+      // Lane 2 held low with packets that fill the buffer exactly
+      indices = '{'h1A0, 'h1A0, 'h1A0, 'h1A0, 'h1A0};
+      lengths = '{2048, 1024, 993, 1, 1};
+      stall_check(2, indices, lengths, 600);
+      ready_percent[2] = 100;
+      wait_drained(10000);
+
+      // Enable cleared inside a packet: that packet completes, the next waits
+      random_ready(70, 100);
+      send(choice[0], MAX_LENGTH, 50, 0);
+      send(choice[1], 1 + $urandom_range(300), 0, 0);
+      admitted_earlier = admitted_total;
+      while (admitted_total == admitted_earlier) begin
+        @(posedge clk);
+      end
+      apb_write(ADDRESS_CTRL, 32'd0);
+      wait_cycles(400);
+      if (admitted_total != admitted_earlier + 1 || source_beat != 0) begin
+        error("packet admitted while the engine was disabled");
+      end
+      enable_engine();
+      wait_drained(20000);
+
+      // Largest packets back to back
+      random_ready(80, 100);
+      for (int i = 0; i < 3; i++) begin
+        send(choice[i], MAX_LENGTH, 10 * i, 0);
+      end
+      wait_drained(20000);
+      check_counters();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Length errors
+    // ------------------------------------------------------------------------
+    task run_length();
+      int index [2];
+      setup_common();
+      index = '{'h0C0, 'h1C1};
+      program_replication(index[0], make_entry(4, lane_permutation(), random_slots(4)));
+      program_replication(index[1], two_per_lane_entry(random_lane_order(), 4'($urandom), 0, 3));
+      enable_engine();
+      random_ready(60, 100);
+
+      for (int round = 0; round < 2; round++) begin
+        send(index[0], 100, 0, 0);
+        send(index[1], 200, 0, 3);
+        send(index[0], 33, 0, 0);
+        send(index[1], 10, 0, 3);
+        send(index[0], 0, 0, 1);
+        send(index[1], 64, 0, 0);
+        send(index[0], 0, 0, 3);
+        send(index[1], 4097, 0, 2);
+        send(index[0], 8191, 0, 1);
+        send(index[0], 4096, 0, 1);
+        send(index[1], 33, 0, 1);
+        send(index[0], 4096, 0, 130);
+        send(index[1], 32, 0, 2);
+        send(index[0], 1, 0, 0);
+        for (int i = 0; i < 10; i++) begin
+          case ($urandom_range(3))
+            0: send(index[i % 2], 1 + $urandom_range(600), 0, 0);
+            1: send(index[i % 2], 33 + $urandom_range(600), 0, 1 + $urandom_range(1));
+            2: send(index[i % 2], 1 + $urandom_range(600), 0, 22 + $urandom_range(3));
+            default: send(index[i % 2], $urandom_range(1) == 0 ? 0 : 4097 + $urandom_range(4094), 0, 1 + $urandom_range(4));
+          endcase
+        end
+        for (int i = 0; i < ingress_queue.size(); i++) begin
+          ingress_queue[i].pause = 8'(round * 30);
+        end
+        wait_drained(30000);
+        check_counters();
+      end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Core reset alone: in traffic, shorter than a cycle, first cycle after
+    // ------------------------------------------------------------------------
+    task run_core_reset();
+      int          indices [$];
+      int          lengths [$];
+      setup_common();
+      program_replication('h0E8, two_per_lane_entry(random_lane_order(), 4'($urandom), 0, 1 + $urandom_range(2)));
+      program_replication('h1E4, make_entry(4, lane_permutation(), random_slots(4)));
+      enable_engine();
+      random_ready(50, 100);
+
+      // Reset in mid-traffic, copies cut without tlast
+      traffic_indices    = '{'h0E8, 'h1E4};
+      traffic_min_length = 1;
+      traffic_max_length = 1500;
+      traffic_pause      = 10;
+      traffic_on         = 1'b1;
+      wait_cycles(700);
+      wait_inside_packet();
+      #(real'($urandom_range(900)) / 1000.0);
+      traffic_on = 1'b0;
+      ingress_queue.delete();
+      fork
+        core_reset_pulse(24.0);
         begin
-          #(offset);
-          core_reset_pulse(3.0);
+          #1.0;
+          send('h1E4, 100, 0, 0);
         end
       join
-      if (command_error) begin
-        failed++;
-      end else begin
-        finished++;
-      end
-      $display("INFO reset %0.1f ns into a commit: PSLVERR %0b, word 0 before %h, committed %h", offset, command_error,
-               previous, secded_encode(entry[56:0]));
+
+      // First cycle after the reset: the waiting packet is held, the access fails
       access(1'b0, ADDRESS_ID, 32'd0);
-      if (command_error == apb_error) begin
-        error($sformatf("reset %0.1f ns into a command: PSLVERR on the command %0b, on the next access %0b",
-                        offset, command_error, apb_error));
+      if (!apb_error) begin
+        error("access in the first cycle after a core reset ended without PSLVERR");
       end
-      table_read(TABLE_REPLICATION, 0, 0, 'h1A5);
-      table_read(TABLE_REPLICATION, 0, 1, 'h1A5);
-      table_read(TABLE_REPLICATION, 0, 0, 0);
-    end
-    $display("INFO core reset inside a command: %0d commands refused, %0d finished", failed, finished);
-    if (failed == 0) begin
-      error("no core reset met a command before it was carried out");
-    end
+      apb_check(ADDRESS_CTRL);
+      check_counters();
+      table_read(TABLE_SOURCE, 1, 1, 0);
+      table_read(TABLE_REPLICATION, 0, 0, 'h1E4);
+      table_read(TABLE_SEGMENT, 2, 5, node_of[2][3]);
+      if (source_beat != 0 || !source_busy) begin
+        error("bench: packet after the reset is not waiting at the port");
+      end
 
-    // Core reset against the completion of a read
-    failed   = 0;
-    finished = 0;
-    for (int i = 0; i < 24; i++) begin
-      /* verilator unroll_disable */
-      apb_write(ADDRESS_CTRL, 32'd1);
-      offset = 0.7 + 1.9 * i;
+      // Enable: the waiting packet goes out with cleared source registers
+      enable_engine();
+      wait_drained(10000);
+      program_source(random_source());
+      for (int i = 0; i < 20; i++) begin
+        send(i % 2 == 0 ? 'h0E8 : 'h1E4, 1 + $urandom_range(800), 5, 0);
+      end
+      wait_drained(20000);
+      check_counters();
+
+      // Pulse shorter than a cycle while lanes are busy
+      ready_percent    = '{40, 50, 0, 70};
+      traffic_min_length = 300;
+      traffic_max_length = 2000;
+      traffic_pause      = 0;
+      traffic_on         = 1'b1;
+      wait_cycles(500);
+      traffic_on = 1'b0;
+      ingress_queue.delete();
+      @(posedge clk);
+      #(clk_period * 0.25);
+      core_reset_pulse(clk_period * 0.4);
+      all_ready();
+      wait_cycles(40);
+      enable_engine();
+      program_source(random_source());
+
+      // An extra credit or buffer space would let one more packet in
+      indices = {};
+      lengths = {};
+      for (int i = 0; i < 11; i++) begin
+        indices.push_back('h1E4);
+        lengths.push_back(1 + $urandom_range(255));
+      end
+      stall_check(2, indices, lengths, 600);
+      ready_percent[2] = 100;
+      wait_drained(10000);
+      indices = {};
+      lengths = {};
+      for (int i = 0; i < 5; i++) begin
+        indices.push_back('h1E4);
+        lengths.push_back(1249 + $urandom_range(31));
+      end
+      stall_check(1, indices, lengths, 600);
+      ready_percent[1] = 100;
+      wait_drained(10000);
+
+      // Pulse across a clock edge, then the ingress in its first cycle
+      ready_percent = '{100, 30, 100, 60};
+      traffic_on    = 1'b1;
+      traffic_min_length = 1;
+      traffic_max_length = 600;
+      wait_cycles(300);
+      wait_inside_packet();
+      traffic_on = 1'b0;
+      ingress_queue.delete();
+      #(clk_period * 0.8);
       fork
+        core_reset_pulse(clk_period * 0.5);
         begin
-          access(1'b0, ADDRESS_CTRL, 32'd0);
-          read_error = apb_error;
-        end
-        begin
-          #(offset);
-          core_reset_pulse(i % 3 == 0 ? 25.0 : 2.0);
+          #0.1;
+          send('h0E8, 64, 0, 0);
         end
       join
-      if (read_error) begin
-        failed++;
-      end else begin
-        finished++;
-      end
-      access(1'b0, ADDRESS_CTRL, 32'd0);
-      if (read_error == apb_error) begin
-        error($sformatf("reset %0.1f ns into a read: PSLVERR on the read %0b, on the next access %0b",
-                        offset, read_error, apb_error));
-      end
-      if (apb_error) begin
-        apb_check(ADDRESS_CTRL);
-      end
-    end
-    $display("INFO core reset against a read: %0d refused, %0d finished", failed, finished);
+      wait_cycles(30);
+      enable_engine();
+      wait_drained(10000);
+      check_counters();
+    endtask
 
-    // Access started during a reset, and in the first cycle after one
-    fork
-      core_reset_pulse(40.0);
-      begin
-        #5.0;
+    // ------------------------------------------------------------------------
+    // Core reset against APB commands and reads
+    // ------------------------------------------------------------------------
+    // A commit that a core reset refused may have been carried out with its own
+    // operands. Word 0 of the entry is read outside the model, must hold its
+    // old or its new codeword, and settles the model.
+    task settle_command(input int index, input logic [63:0] old_word, input logic [63:0] new_word,
+                        output bit carried_out);
+      logic [63:0] word;
+      apb_write(ADDRESS_TA_ADDR, table_address(TABLE_REPLICATION, 0, 0, index));
+      transfer(1'b1, ADDRESS_TA_CMD, {30'd0, OP_READ});
+      transfer(1'b0, ADDRESS_TA_RDATA0, 32'd0);
+      word[31:0] = apb_rdata;
+      transfer(1'b0, ADDRESS_TA_RDATA1, 32'd0);
+      word[63:32] = apb_rdata;
+      if (word != old_word && word != new_word) begin
+        error($sformatf("entry %h after a refused commit holds %h, neither the old %h nor the new %h", index, word,
+                        old_word, new_word));
+      end
+      carried_out = word == new_word;
+      model.command_end(cycle, carried_out);
+      model.known_rdata = 1'b0;
+    endtask
+
+    task run_core_reset_apb();
+      logic [113:0] values [2];
+      logic [113:0] entry;
+      logic [383:0] words;
+      logic [63:0]  previous;
+      bit           command_error;
+      bit           read_error;
+      int           failed;
+      int           finished;
+      int           applied;
+      bit           carried_out;
+      real          offset;
+      bring_up();
+      program_replication(0, {57'd0, 57'({$urandom, $urandom}) | 57'd1});
+      values[0] = {57'd0, 57'({$urandom, $urandom}) | 57'd2};
+      values[1] = {57'd0, 57'({$urandom, $urandom}) | 57'd4};
+      program_replication('h1A5, values[0]);
+
+      // Core reset inside a command write
+      failed   = 0;
+      finished = 0;
+      applied  = 0;
+      for (int i = 0; i < 60; i++) begin
+        entry    = current_entry('h1A5) == values[0] ? values[1] : values[0];
+        words    = model.replication_words('h1A5);
+        previous = words[63:0];
+        table_command(TABLE_REPLICATION, 0, 0, 'h1A5, OP_STAGE, {7'd0, entry[56:0]});
+        offset = 1.0 + 0.8 * i;
+        fork
+          begin
+            access(1'b1, ADDRESS_TA_CMD, {30'd0, OP_COMMIT});
+            command_error = apb_error;
+          end
+          begin
+            #(offset);
+            core_reset_pulse(3.0);
+          end
+        join
+        if (command_error) begin
+          failed++;
+        end else begin
+          finished++;
+        end
+        $display("INFO reset %0.1f ns into a commit: PSLVERR %0b, word 0 before %h, committed %h", offset,
+                 command_error, previous, model.secded_encode(entry[56:0]));
         access(1'b0, ADDRESS_ID, 32'd0);
-        if (!apb_error) begin
-          error("access started during a core reset ended without PSLVERR");
+        if (command_error == apb_error) begin
+          error($sformatf("reset %0.1f ns into a command: PSLVERR on the command %0b, on the next access %0b",
+                          offset, command_error, apb_error));
+        end
+        if (command_error) begin
+          settle_command('h1A5, previous, model.secded_encode(entry[56:0]), carried_out);
+          applied += carried_out ? 1 : 0;
+        end
+        table_read(TABLE_REPLICATION, 0, 0, 'h1A5);
+        table_read(TABLE_REPLICATION, 0, 1, 'h1A5);
+        table_read(TABLE_REPLICATION, 0, 0, 0);
+      end
+      $display("INFO core reset inside a command: %0d commands refused, %0d of them carried out, %0d finished", failed,
+               applied, finished);
+      if (failed == 0) begin
+        error("no core reset met a command before it was carried out");
+      end
+
+      // Core reset against the completion of a read
+      failed   = 0;
+      finished = 0;
+      for (int i = 0; i < 24; i++) begin
+        apb_write(ADDRESS_CTRL, 32'd1);
+        offset = 0.7 + 1.9 * i;
+        fork
+          begin
+            access(1'b0, ADDRESS_CTRL, 32'd0);
+            read_error = apb_error;
+          end
+          begin
+            #(offset);
+            core_reset_pulse(i % 3 == 0 ? 25.0 : 2.0);
+          end
+        join
+        if (read_error) begin
+          failed++;
+        end else begin
+          finished++;
+        end
+        access(1'b0, ADDRESS_CTRL, 32'd0);
+        if (read_error == apb_error) begin
+          error($sformatf("reset %0.1f ns into a read: PSLVERR on the read %0b, on the next access %0b",
+                          offset, read_error, apb_error));
+        end
+        if (apb_error) begin
+          apb_check(ADDRESS_CTRL);
         end
       end
-    join
-    apb_check(ADDRESS_ID);
-    core_reset_pulse(30.0);
-    access(1'b1, ADDRESS_CTRL, 32'd1);
-    if (!apb_error) begin
-      error("access in the first cycle after a core reset ended without PSLVERR");
-    end
-    apb_check(ADDRESS_CTRL);
-    table_read(TABLE_REPLICATION, 0, 0, 0);
-  endtask
+      $display("INFO core reset against a read: %0d refused, %0d finished", failed, finished);
 
-  // --------------------------------------------------------------------------
-  // APB reset alone in traffic and in accesses
-  // --------------------------------------------------------------------------
-  task automatic run_apb_reset();
-    logic [11:0]  addresses [4];
-    logic [31:0]  written;
-    logic [31:0]  previous_wdata;
-    logic [63:0]  codeword;
-    logic [383:0] words;
-    bit           abandoned;
-    bit           resolved;
-    int           kind;
-    int           lost;
-    setup_common();
-    program_replication('h066, two_per_lane_entry(random_lane_order(), 4'($urandom), 0, 2));
-    program_replication('h167, make_entry(4, lane_permutation(), random_slots(4)));
-    program_replication('h0F9, make_entry(2, 16'($urandom), random_slots(4)));
-    enable_engine();
-    random_ready(60, 100);
-    traffic_indices    = '{'h066, 'h167};
-    traffic_min_length = 1;
-    traffic_max_length = 600;
-    traffic_pause      = 10;
-    traffic_on         = 1'b1;
-
-    addresses = '{ADDRESS_CTRL, ADDRESS_TA_WDATA0, ADDRESS_TA_CMD, ADDRESS_TA_RSTAT};
-    lost      = 0;
-    for (int i = 0; i < 12; i++) begin
-      /* verilator unroll_disable */
-      kind = i % 4;
-      if (kind == 2) begin
-        table_command(TABLE_REPLICATION, 0, 0, 'h0F9, OP_STAGE, {$urandom, $urandom});
-      end
-      previous_wdata  = ta_wdata0;
-      written = $urandom;
+      // Access started during a reset, and in the first cycle after one
       fork
+        core_reset_pulse(40.0);
         begin
-          access(kind == 1 || kind == 2, addresses[kind], kind == 1 ? written : {30'd0, OP_COMMIT});
-          abandoned = apb_abandoned;
-        end
-        begin
-          #(2.0 + 3.7 * i);
-          apb_resets++;
-          presetn = 1'b0;
+          #5.0;
+          access(1'b0, ADDRESS_ID, 32'd0);
+          if (!apb_error) begin
+            error("access started during a core reset ended without PSLVERR");
+          end
         end
       join
-      $display("INFO APB reset %0.1f ns into a %s of %h: access %s", 2.0 + 3.7 * i, direction(kind == 1 || kind == 2),
-               addresses[kind], abandoned ? "abandoned" : "finished");
-      repeat (1 + i % 2) @(posedge pclk);
-      #1.3;
-
-      // Access in the first cycle after the APB reset
-      presetn = 1'b1;
-      if (i % 2 == 0) begin
-        apb_check(ADDRESS_ID);
-      end else begin
-        apb_check(ADDRESS_CTRL);
+      apb_check(ADDRESS_ID);
+      core_reset_pulse(30.0);
+      access(1'b1, ADDRESS_CTRL, 32'd1);
+      if (!apb_error) begin
+        error("access in the first cycle after a core reset ended without PSLVERR");
       end
+      apb_check(ADDRESS_CTRL);
+      table_read(TABLE_REPLICATION, 0, 0, 0);
+    endtask
 
-      // What the abandoned access did
-      if (abandoned) begin
-        lost++;
-        if (kind == 1) begin
-          transfer(1'b0, ADDRESS_TA_WDATA0, 32'd0);
-          if (apb_error || (apb_rdata != previous_wdata && apb_rdata != written)) begin
-            error($sformatf("TA_WDATA0 after an abandoned write reads %h, neither %h nor %h", apb_rdata, previous_wdata,
-                            written));
-          end
-          ta_wdata0 = apb_rdata;
-        end else if (kind == 2) begin
-          words    = replication_words('h0F9);
-          codeword = words[63:0];
-          transfer(1'b1, ADDRESS_TA_CMD, {30'd0, OP_READ});
-          transfer(1'b0, ADDRESS_TA_RDATA0, 32'd0);
-          resolved = apb_rdata == codeword[31:0];
-          command_end(cycle, resolved);
-          words    = replication_words('h0F9);
-          if (apb_rdata != words[31:0]) begin
-            error($sformatf("entry 0x0F9 after an abandoned commit reads %h, neither old nor new", apb_rdata));
-          end
-          known_rdata = 1'b0;
+    // ------------------------------------------------------------------------
+    // APB reset alone in traffic and in accesses
+    // ------------------------------------------------------------------------
+    task run_apb_reset();
+      logic [11:0]  addresses [4];
+      logic [31:0]  written;
+      logic [31:0]  previous_wdata;
+      logic [63:0]  codeword;
+      logic [383:0] words;
+      bit           abandoned;
+      bit           resolved;
+      int           kind;
+      int           lost;
+      setup_common();
+      program_replication('h066, two_per_lane_entry(random_lane_order(), 4'($urandom), 0, 2));
+      program_replication('h167, make_entry(4, lane_permutation(), random_slots(4)));
+      program_replication('h0F9, make_entry(2, 16'($urandom), random_slots(4)));
+      enable_engine();
+      random_ready(60, 100);
+      traffic_indices    = '{'h066, 'h167};
+      traffic_min_length = 1;
+      traffic_max_length = 600;
+      traffic_pause      = 10;
+      traffic_on         = 1'b1;
+
+      addresses = '{ADDRESS_CTRL, ADDRESS_TA_WDATA0, ADDRESS_TA_CMD, ADDRESS_TA_RSTAT};
+      lost      = 0;
+      for (int i = 0; i < 12; i++) begin
+        kind = i % 4;
+        if (kind == 2) begin
+          table_command(TABLE_REPLICATION, 0, 0, 'h0F9, OP_STAGE, {$urandom, $urandom});
         end
+        previous_wdata  = model.ta_wdata0;
+        written = $urandom;
+        fork
+          begin
+            access(kind == 1 || kind == 2, addresses[kind], kind == 1 ? written : {30'd0, OP_COMMIT});
+            abandoned = apb_abandoned;
+          end
+          begin
+            #(2.0 + 3.7 * i);
+            apb_resets++;
+            presetn = 1'b0;
+          end
+        join
+        $display("INFO APB reset %0.1f ns into a %s of %h: access %s", 2.0 + 3.7 * i, direction(kind == 1 || kind == 2),
+                 addresses[kind], abandoned ? "abandoned" : "finished");
+        repeat (1 + i % 2) @(posedge pclk);
+        #1.3;
+
+        // Access in the first cycle after the APB reset
+        presetn = 1'b1;
+        if (i % 2 == 0) begin
+          apb_check(ADDRESS_ID);
+        end else begin
+          apb_check(ADDRESS_CTRL);
+        end
+
+        // What the abandoned access did
+        if (abandoned) begin
+          lost++;
+          if (kind == 1) begin
+            transfer(1'b0, ADDRESS_TA_WDATA0, 32'd0);
+            if (apb_error || (apb_rdata != previous_wdata && apb_rdata != written)) begin
+              error($sformatf("TA_WDATA0 after an abandoned write reads %h, neither %h nor %h", apb_rdata,
+                              previous_wdata, written));
+            end
+            model.ta_wdata0 = apb_rdata;
+          end else if (kind == 2) begin
+            words    = model.replication_words('h0F9);
+            codeword = words[63:0];
+            transfer(1'b1, ADDRESS_TA_CMD, {30'd0, OP_READ});
+            transfer(1'b0, ADDRESS_TA_RDATA0, 32'd0);
+            resolved = apb_rdata == codeword[31:0];
+            model.command_end(cycle, resolved);
+            words    = model.replication_words('h0F9);
+            if (apb_rdata != words[31:0]) begin
+              error($sformatf("entry 0x0F9 after an abandoned commit reads %h, neither old nor new", apb_rdata));
+            end
+            model.known_rdata = 1'b0;
+          end
+        end
+        wait_cycles($urandom_range(200));
       end
-      wait_cycles($urandom_range(200));
-    end
-    $display("INFO APB reset abandoned %0d of 12 accesses", lost);
+      $display("INFO APB reset abandoned %0d of 12 accesses", lost);
 
-    traffic_on = 1'b0;
-    wait_drained(20000);
-    apb_check(ADDRESS_CTRL);
-    table_read(TABLE_REPLICATION, 0, 0, 'h0F9);
-    table_read(TABLE_SOURCE, 3, 2, 0);
-    check_counters();
-  endtask
+      traffic_on = 1'b0;
+      wait_drained(20000);
+      apb_check(ADDRESS_CTRL);
+      table_read(TABLE_REPLICATION, 0, 0, 'h0F9);
+      table_read(TABLE_SOURCE, 3, 2, 0);
+      check_counters();
+    endtask
 
-  // --------------------------------------------------------------------------
-  // Source registers rewritten under traffic
-  // --------------------------------------------------------------------------
-  task automatic run_source();
-    source_t source;
-    setup_common();
-    program_replication('h0AA, two_per_lane_entry(random_lane_order(), 4'($urandom), $urandom_range(1), 2 + $urandom_range(1)));
-    program_replication('h1BB, make_entry(8, random_lane_order(), random_slots(4)));
-    enable_engine();
-    random_ready(40, 100);
-    traffic_indices    = '{'h0AA, 'h1BB};
-    traffic_min_length = 1;
-    traffic_max_length = 400;
-    traffic_pause      = 5;
-    traffic_on         = 1'b1;
-    for (int i = 0; i < 14; i++) begin
-      /* verilator unroll_disable */
-      source = source_active();
-      case (i % 4)
-        0: source = random_source();
-        1: begin
-          source.hop_limit     = 8'($urandom);
-          source.traffic_class = 8'($urandom);
-        end
-        2: source.mac = {16'($urandom), $urandom};
-        default: source.ip = {$urandom, $urandom, $urandom, $urandom};
-      endcase
-      program_source(source);
-      wait_cycles($urandom_range(150));
-    end
-    traffic_on = 1'b0;
-    wait_drained(20000);
-    for (int lane = 0; lane < LANES; lane++) begin
-      /* verilator unroll_disable */
-      table_read(TABLE_SOURCE, lane, 0, 0);
-      table_read(TABLE_SOURCE, lane, 3, 0);
-    end
-    table_read(TABLE_SOURCE, 2, 1, 0);
-    table_read(TABLE_SOURCE, 1, 2, 0);
-    check_counters();
-  endtask
+    // ------------------------------------------------------------------------
+    // Source registers rewritten under traffic
+    // ------------------------------------------------------------------------
+    task run_source();
+      source_t source;
+      setup_common();
+      program_replication('h0AA, two_per_lane_entry(random_lane_order(), 4'($urandom), $urandom_range(1),
+                                                   2 + $urandom_range(1)));
+      program_replication('h1BB, make_entry(8, random_lane_order(), random_slots(4)));
+      enable_engine();
+      random_ready(40, 100);
+      traffic_indices    = '{'h0AA, 'h1BB};
+      traffic_min_length = 1;
+      traffic_max_length = 400;
+      traffic_pause      = 5;
+      traffic_on         = 1'b1;
+      for (int i = 0; i < 14; i++) begin
+        source = model.source_active();
+        case (i % 4)
+          0: source = random_source();
+          1: begin
+            source.hop_limit     = 8'($urandom);
+            source.traffic_class = 8'($urandom);
+          end
+          2: source.mac = {16'($urandom), $urandom};
+          default: source.ip = {$urandom, $urandom, $urandom, $urandom};
+        endcase
+        program_source(source);
+        wait_cycles($urandom_range(150));
+      end
+      traffic_on = 1'b0;
+      wait_drained(20000);
+      for (int lane = 0; lane < LANES; lane++) begin
+        table_read(TABLE_SOURCE, lane, 0, 0);
+        table_read(TABLE_SOURCE, lane, 3, 0);
+      end
+      table_read(TABLE_SOURCE, 2, 1, 0);
+      table_read(TABLE_SOURCE, 1, 2, 0);
+      check_counters();
+    endtask
+
+  endclass
+
+  bench_runs runs = new();
 
   // ==========================================================================
   // Main
@@ -2604,11 +2566,10 @@ module mre_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
     void'($urandom(seed));
-    period_ps = int'(clk_period * 1000.0 + 0.5);
+    period_ps = int'(clk_period * 1000.0);
     clk_high  = real'(period_ps / 2) / 1000.0;
     clk_low   = real'(period_ps - period_ps / 2) / 1000.0;
     for (int lane = 0; lane < LANES; lane++) begin
-      /* verilator unroll_disable */
       lane_in_copy[lane]   = 1'b0;
       lane_failed[lane]    = 1'b0;
       lane_beat[lane]      = 0;
@@ -2641,17 +2602,17 @@ module mre_tb;
 
     $display("INFO run %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
     case (test_name)
-      "latency":         run_latency();
-      "workload":        run_workload();
-      "tables":          run_tables();
-      "secded":          run_secded();
-      "backpressure":    run_backpressure();
-      "ingress":         run_ingress();
-      "length":          run_length();
-      "core_reset":      run_core_reset();
-      "core_reset_apb":  run_core_reset_apb();
-      "apb_reset":       run_apb_reset();
-      "source":          run_source();
+      "latency":         runs.run_latency();
+      "workload":        runs.run_workload();
+      "tables":          runs.run_tables();
+      "secded":          runs.run_secded();
+      "backpressure":    runs.run_backpressure();
+      "ingress":         runs.run_ingress();
+      "length":          runs.run_length();
+      "core_reset":      runs.run_core_reset();
+      "core_reset_apb":  runs.run_core_reset_apb();
+      "apb_reset":       runs.run_apb_reset();
+      "source":          runs.run_source();
       default: begin
         error($sformatf("unknown run '%s'", test_name));
       end
