@@ -8,7 +8,7 @@ module reset_x_tb;
   // ==========================================================================
   // Settings
   // ==========================================================================
-  // The core's internal reset ends about 21 clk cycles after rst_n rises and
+  // The core's internal reset ends about 20 clk cycles after rst_n rises and
   // the APB side about 4 pclk cycles after presetn, so both have ended well
   // before the window opens.
   localparam real CLK_HALF_NS   = 0.4715;
@@ -20,7 +20,7 @@ module reset_x_tb;
   localparam int  OUTPUTS       = 16;
 
   // ==========================================================================
-  // Ports, every input at 0
+  // Ports, every input at 0 and data outputs open
   // ==========================================================================
   logic         clk     = 1'b0;
   logic         pclk    = 1'b0;
@@ -28,23 +28,18 @@ module reset_x_tb;
   logic         presetn = 1'b0;
 
   logic         s_axis_tready;
-  logic [255:0] m0_axis_tdata;
   logic [31:0]  m0_axis_tkeep;
   logic         m0_axis_tlast;
   logic         m0_axis_tvalid;
-  logic [255:0] m1_axis_tdata;
   logic [31:0]  m1_axis_tkeep;
   logic         m1_axis_tlast;
   logic         m1_axis_tvalid;
-  logic [255:0] m2_axis_tdata;
   logic [31:0]  m2_axis_tkeep;
   logic         m2_axis_tlast;
   logic         m2_axis_tvalid;
-  logic [255:0] m3_axis_tdata;
   logic [31:0]  m3_axis_tkeep;
   logic         m3_axis_tlast;
   logic         m3_axis_tvalid;
-  logic [31:0]  prdata;
   logic         pready;
   logic         pslverr;
   logic [9:0]   scan_out;
@@ -58,22 +53,22 @@ module reset_x_tb;
     .s_axis_tuser   (32'd0),
     .s_axis_tvalid  (1'b0),
     .s_axis_tready  (s_axis_tready),
-    .m0_axis_tdata  (m0_axis_tdata),
+    .m0_axis_tdata  (),
     .m0_axis_tkeep  (m0_axis_tkeep),
     .m0_axis_tlast  (m0_axis_tlast),
     .m0_axis_tvalid (m0_axis_tvalid),
     .m0_axis_tready (1'b0),
-    .m1_axis_tdata  (m1_axis_tdata),
+    .m1_axis_tdata  (),
     .m1_axis_tkeep  (m1_axis_tkeep),
     .m1_axis_tlast  (m1_axis_tlast),
     .m1_axis_tvalid (m1_axis_tvalid),
     .m1_axis_tready (1'b0),
-    .m2_axis_tdata  (m2_axis_tdata),
+    .m2_axis_tdata  (),
     .m2_axis_tkeep  (m2_axis_tkeep),
     .m2_axis_tlast  (m2_axis_tlast),
     .m2_axis_tvalid (m2_axis_tvalid),
     .m2_axis_tready (1'b0),
-    .m3_axis_tdata  (m3_axis_tdata),
+    .m3_axis_tdata  (),
     .m3_axis_tkeep  (m3_axis_tkeep),
     .m3_axis_tlast  (m3_axis_tlast),
     .m3_axis_tvalid (m3_axis_tvalid),
@@ -85,7 +80,7 @@ module reset_x_tb;
     .penable        (1'b0),
     .pwrite         (1'b0),
     .pwdata         (32'd0),
-    .prdata         (prdata),
+    .prdata         (),
     .pready         (pready),
     .pslverr        (pslverr),
     .scan_en        (1'b0),
