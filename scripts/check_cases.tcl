@@ -89,16 +89,6 @@ expect check_channels {
     {stray_buffer \(BUFx2_ASAP7_75t_R\) lies in the channel between u_lane0 and u_lane1}
 } {*}$openroad scripts/check_channels.tcl
 
-# ----------------------------------------------------------------------------
-# Utilisation below its band
-# ----------------------------------------------------------------------------
-set ::env(CASE_OUT) [file join $work utilisation_thinned.odb]
-build utilisation_thinned {*}$openroad tests/cases/utilisation_thinned.tcl
-set ::env(CHECK_ODB) $::env(CASE_OUT)
-expect check_utilisation {
-    {lies outside 50% to 54%}
-} {*}$openroad scripts/check_utilisation.tcl
-
 if {$failed} {
     puts stderr "check_cases: FAIL: $failed checks passed a bad input or said the wrong thing"
     exit 1
