@@ -2006,6 +2006,7 @@ module mre_tb;
                                                    2 + $urandom_range(1)));
       program_replication('h144, make_entry(4, lane_permutation(), random_slots(4)));
       program_replication('h0D5, make_entry(3, 16'b11_10_00, random_slots(4)));
+      program_replication('h1E6, make_entry(4, lane_permutation(), 16'h0000));
       enable_engine();
 
       // Random tready on every lane
@@ -2039,6 +2040,23 @@ module mre_tb;
       ready_percent[1] = 100;
       wait_drained(10000);
 
+      // Lane 1 held low: two-beat copies, each followed by two no-copy requests
+      // A whole copy fits in the egress registers, and its credit must still
+      // wait for the port. Ten requests a round shift the lane's request
+      // slots by one, so the two rounds start in different slots.
+      for (int round = 0; round < 2; round++) begin
+        indices = {};
+        lengths = {};
+        for (int i = 0; i < 10; i++) begin
+          indices.push_back(i % 3 == 0 ? 'h1E6 : 'h0D5);
+          lengths.push_back(1 + $urandom_range(9));
+        end
+        stall_check(1, indices, lengths, 800);
+        ready_percent[1] = 100;
+        wait_drained(10000);
+      end
+      check_counters();
+
       // Heavy back-pressure
       random_ready(5, 40);
       for (int i = 0; i < 30; i++) begin
@@ -2056,6 +2074,7 @@ module mre_tb;
       int indices [$];
       int lengths [$];
       int choice [3];
+      int space;
       setup_common();
       program_replication('h077, two_per_lane_entry(random_lane_order(), 4'($urandom), $urandom_range(1),
                                                    2 + $urandom_range(1)));
@@ -2093,6 +2112,21 @@ module mre_tb;
       stall_check(2, indices, lengths, 600);
       ready_percent[2] = 100;
       wait_drained(10000);
+
+      // Every lane held low with space left for exactly the third packet
+      // The space is 16n + 2 beats against a partial last beat, and 16n + 15
+      // beats against whole beats, with n the lane number.
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int partial = 0; partial < 2; partial++) begin
+          space   = partial == 1 ? 16 * lane + 2 : 16 * lane + 15;
+          indices = '{'h1A0, 'h1A0, 'h1A0, 'h1A0};
+          lengths = '{2048, 32 * (64 - space) - $urandom_range(31),
+                      32 * space - partial * (1 + $urandom_range(30)), 1};
+          stall_check(lane, indices, lengths, 600);
+          ready_percent[lane] = 100;
+          wait_drained(10000);
+        end
+      end
 
       // Enable cleared inside a packet: that packet completes, the next waits
       random_ready(70, 100);
