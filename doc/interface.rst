@@ -143,12 +143,15 @@ for that lane. A dropped entry gives a no-copy request to every lane. A lane
 accepts a request only while it holds a credit. It holds ``COPIES`` credits
 (3), spends one for each request, and regains it when the copy's last beat has
 been accepted at its egress port, when the copy is dropped, or when a no-copy
-request has been processed. A queue slot is freed when every lane has taken
-all of its entry's requests.
+request has been processed. Credits return in request order, at most one per
+cycle, so a request's credit returns only after the credits of all earlier
+requests of its lane. A queue slot is freed when every lane has taken all of
+its entry's requests.
 
 A stalled egress port therefore stops the other lanes only after they have run
 ahead by the queue and the stalled lane's own requests. If ``m{k}_axis_tready``
-is held low from idle, lane k accepts ``COPIES`` requests and sends nothing.
+is held low from idle and the first packet has a copy for lane k, lane k
+accepts ``COPIES`` requests and sends nothing.
 With ``p`` the number of packets all of whose lane-k requests are among them,
 exactly ``p + 4`` packets are admitted, provided that they fit in the payload
 buffer, and every other lane sends all of their copies. Admission then stops
