@@ -59,10 +59,10 @@ module mre_rep_table (
         end
     end
 
-    // Lookup issue
+    // Lookup launch
     // A lookup that meets an access on its bank waits one cycle in the held
     // register. Lookups are at least two cycles apart and accesses far more,
-    // so the held lookup always issues in the next cycle.
+    // so the held lookup always launches in the next cycle.
     logic        held_valid;
     logic [8:0]  held_index;
     logic [12:0] held_length;
@@ -76,7 +76,7 @@ module mre_rep_table (
     logic [7:0]  want_start;
     logic        access_macro;
     logic        conflict;
-    logic        issue;
+    logic        launch;
 
     assign want_valid       = held_valid || lookup_valid;
     assign want_index       = held_valid ? held_index       : lookup_index;
@@ -86,7 +86,7 @@ module mre_rep_table (
 
     assign access_macro = access_req && (access_op != OP_STAGE);
     assign conflict     = want_valid && access_macro && (access_index[8] == want_index[8]);
-    assign issue        = want_valid && !conflict;
+    assign launch       = want_valid && !conflict;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -125,7 +125,7 @@ module mre_rep_table (
 
         assign access_bank = access_macro && (access_index[8] == BANK);
         assign access_this = access_bank && ((access_op == OP_COMMIT) || (access_word == WORD));
-        assign lookup_this = issue && (want_index[8] == BANK);
+        assign lookup_this = launch && (want_index[8] == BANK);
 
         assign macro_ce[m]    = access_this || lookup_this;
         assign macro_we[m]    = access_this && ((access_op == OP_COMMIT) || (access_op == OP_RAW));
@@ -184,7 +184,7 @@ module mre_rep_table (
             read_valid <= 1'b0;
             raw_valid  <= 1'b0;
         end else begin
-            read_valid <= issue;
+            read_valid <= launch;
             raw_valid  <= read_valid;
         end
     end

@@ -1,0 +1,10 @@
+# ============================================================================
+# config.mk : top-level flow settings
+# ============================================================================
+# Settings stand in one file a stage, so that a change reruns only the
+# stages from its own on.
+ROOT := $(realpath $(dir $(DESIGN_CONFIG))/../..)
+
+include $(ROOT)/flow/mre/synth.mk
+include $(ROOT)/flow/mre/floorplan.mk
+include $(ROOT)/flow/mre/place.mk

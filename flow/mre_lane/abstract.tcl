@@ -1,0 +1,40 @@
+# ============================================================================
+# abstract.tcl : lane views for the top, one corner a session
+# ============================================================================
+# Run through the flow's environment with ABSTRACT_ODB, ABSTRACT_CORNER
+# (slow, typical or fast), ABSTRACT_PROPAGATED and ABSTRACT_DIR. With several
+# corners loaded the fast view would get the slow clock-to-output, so each
+# corner has a session of its own.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+set corner $::env(ABSTRACT_CORNER)
+switch $corner {
+    slow    { set libraries $::env(SLOW_LIB_FILES) }
+    fast    { set libraries $::env(FAST_LIB_FILES) }
+    typical { set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] }
+    default { error "abstract: unknown corner $corner" }
+}
+foreach library $libraries {
+    read_liberty $library
+}
+read_db $::env(ABSTRACT_ODB)
+
+# Views carry no driving cell, which the top's own constraints add
+set ::mre_abstract 1
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# From a database with its tree, the block's insertion delay enters every arc
+if {$::env(ABSTRACT_PROPAGATED)} {
+    set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+file mkdir $::env(ABSTRACT_DIR)
+write_timing_model -library_name mre_lane_$corner -cell_name mre_lane $::env(ABSTRACT_DIR)/mre_lane_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/mre_lane.lef
+}
+puts "abstract: $corner view written"

@@ -1,0 +1,11 @@
+# ============================================================================
+# config.mk : lane partition flow settings
+# ============================================================================
+# Settings stand in one file a stage, so that a change reruns only the
+# stages from its own on.
+ROOT := $(realpath $(dir $(DESIGN_CONFIG))/../..)
+
+include $(ROOT)/flow/mre_lane/synth.mk
+include $(ROOT)/flow/mre_lane/floorplan.mk
+include $(ROOT)/flow/mre_lane/place.mk
+include $(ROOT)/flow/mre_lane/cts.mk

@@ -1,0 +1,11 @@
+# ============================================================================
+# cts.mk : lane clock tree and repair settings
+# ============================================================================
+# The memories join the register tree after it is built, and port budgets
+# are set against the built tree before repair. The lane keeps 6 ps of hold
+# margin, which flat timing of the hierarchy takes back.
+export PRE_CTS_TCL            = $(ROOT)/flow/common/cts_pre.tcl
+export POST_CTS_TCL           = $(ROOT)/flow/common/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 6
+export SETUP_SLACK_MARGIN     = 0

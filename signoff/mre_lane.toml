@@ -1,0 +1,82 @@
+# ============================================================================
+# mre_lane.toml : lane partition sign-off configuration
+# ============================================================================
+include = "signoff/mre_lane.limits.toml"
+design  = "designs/mre_lane.json"
+
+[files]
+synth = "build/flow/results/asap7/mre_lane/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/mre_lane/base/6_final.odb"
+gds   = "build/flow/results/asap7/mre_lane/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/mre_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mre_lane.shift.sdc"]
+
+# ============================================================================
+# Port budgets of the lane
+# ============================================================================
+# West edge: a register on each side of the boundary, the top's at the
+# lane's mouth in its column.
+[[timing.port]]
+name      = ["rst_n", "bc_*", "cq_*", "rl_*", "ta_*", "ev_*", "scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+# East edge: the top's 377 ps plus 20 ps for its port buffer and the strip
+[[timing.port]]
+name      = ["m_axis_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.397]
+output_ns = [0.0, 0.397]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name     = ["*"]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 10.0
+
+# ============================================================================
+# Memories from the restricted set
+# ============================================================================
+[[macro]]
+name  = "fakeram_256x64"
+lef   = "build/memset/lef/fakeram_256x64.lef"
+lib   = { typical = "build/memset/lib/fakeram_256x64.lib" }
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "build/memset/lef/fakeregfile_128x64.lef"
+lib   = { typical = "build/memset/lib/fakeregfile_128x64.lib" }
+model = ["models/fakeregfile_128x64.sv"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops after the floorplan and chained by location after global placement"
+
+# ============================================================================
+# Power
+# ============================================================================
+# The lane is fed over its M6 strap pins, and each memory counts at the
+# specification's budget.
+[power]
+mode = "func"
