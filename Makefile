@@ -20,7 +20,7 @@ SYNTH_VT := LVT RVT
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK) \
        DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: memset check-withdrawn \
+.PHONY: ci ci-bench check-reset-x check-own-cases memset check-withdrawn \
         lane-netlist lane-synth lane-floorplan lane-global-place lane-place lane-gate lane-cts lane-abstract \
         top-netlist top-synth top-floorplan top-place \
         check-floorplan early-lane early-top check-cases ci-flow ci
@@ -195,6 +195,21 @@ check-cases: lane-place
 # ============================================================================
 ci-flow: lane-gate check-floorplan early-lane check-withdrawn early-top
 
-# Every landing: lock, design and bench at the top, where the lanes are tested
-ci: ci-flow
-	signoff run signoff/mre.toml --only lock,design,bench --out build/signoff/mre.ci
+# ============================================================================
+# Own checks
+# ============================================================================
+check-reset-x:
+	tclsh scripts/reset_x.tcl
+
+check-own-cases: lane-place
+	LANE_ODB=$(LANE_RESULTS)/3_place.odb tclsh scripts/check_cases.tcl
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# Every landing: lock, design, bench and mutants at the top, where the lanes
+# are tested, then the lane's flow and the constraint checks of both levels.
+ci: ci-bench ci-flow check-reset-x check-own-cases check-cases
+
+ci-bench:
+	signoff run signoff/mre.toml --only lock,design,bench,mutants --out build/signoff/mre.ci

@@ -769,7 +769,7 @@ instances. The rates and the latency hold for every value in its range.
 ============================== ================ =============================
 Parameter                      Value            Range
 ============================== ================ =============================
-``COPIES``                     to be measured   2 to 4, planned 3
+``COPIES``                     3                2 to 4, planned 3
 Replication entries            512              fixed
 Branches per entry             8                fixed
 Segment-list nodes per lane    256              fixed
@@ -777,13 +777,37 @@ Payload buffer per lane        128 beats        fixed
 Dispatch queue                 4 entries        fixed
 ============================== ================ =============================
 
-The size of each level is given in the following table.
+The size of each level is given in the following table. Synthesised cells
+are counted in the netlist of the flow's synthesis, placed instances in the
+detailed-placement database, taps and end caps included. Both are at
+``COPIES`` = 3.
 
 ================== ========= ================ ================ ======
 Level              Estimate  Synthesised      Placed           Macros
                              cells            instances
 ================== ========= ================ ================ ======
-``mre`` own logic  18,000    to be measured   to be measured   4
-``mre_lane`` each  28,000    to be measured   to be measured   10
-Block              130,000   to be measured   to be measured   44
+``mre`` own logic  18,000    17,047           26,563           4
+``mre_lane`` each  28,000    21,414           24,507           10
+Block              130,000   102,703          124,591          44
 ================== ========= ================ ================ ======
+
+The lane's synthesised size for each value of ``COPIES`` is given in the
+following table. Each added copy in flight adds a set of per-copy header
+registers and their multiplexers.
+
+======== ==================== ===========================
+COPIES   Lane cells           Block placed (estimate)
+======== ==================== ===========================
+2        20,853               about 122,000
+3        21,414               124,591 (measured)
+4        22,485               about 129,500
+======== ==================== ===========================
+
+``COPIES`` = 3 is chosen. At placement it gives 124,591 instances, and the
+clock trees, hold repair and timing repair still to come add cells at both
+levels: 8 to 24% of cell area between the scan netlist and routing is usual
+for ASAP7 blocks of this size. ``COPIES`` = 4 would already stand at about
+129,500 at placement and end further from 130,000 after routing. The placed
+estimates for 2 and 4 scale the lane's placed count by its synthesised count.
+The top's placed count includes 6,373 taps and end caps along the tall column
+and the east buffer strip, which is why it exceeds the 18,000 estimate.

@@ -1,0 +1,100 @@
+.. ============================================================================
+.. runs.rst : table of flow runs and their records
+.. ============================================================================
+
+=========================================
+Furling-MRE Runs
+=========================================
+
+1. Table of runs
+================
+
+Every flow run that decided something is listed in the following table. Slack
+is at the SS corner with a 943 ps period, in ps. Placement figures use
+placement parasitics and ideal clocks. Figures that depend on the SRAM macros
+rest on their typical-only views and are estimates.
+
+===== ======== ========= ============== ======= ======== ====== ========== ===== ===========
+Run   Level    Commit    Stage reached  WNS     TNS      Hold   Overflow   DRC   Area (um2)
+===== ======== ========= ============== ======= ======== ====== ========== ===== ===========
+L0    mre_lane 59752a4   placement      n/a     n/a      n/a    n/a        n/a   20,010 core
+L1    mre_lane 2782a48   placement      +46.2   0        -12.1  0 (GRT)    n/a   17,198 core
+L2    mre_lane 2782a48   clock tree     failed  failed   -62.9  n/a        n/a   17,198 core
+T1    mre      2782a48   placement      -104.0  -526.5   n/a    n/a        n/a   100,951 core
+===== ======== ========= ============== ======= ======== ====== ========== ===== ===========
+
+2. Records
+==========
+
+2.1 L0: lane at the first-cut outline
+-------------------------------------
+
+The lane was placed on the plan's first-cut core of 230 x 87 um. Its cells
+came to about 3,330 um2 against the plan's estimate of 5,000 um2, so the
+placed utilisation was 43.6% against the 52% target. The core was redrawn to
+209.52 x 82.08 um (3,880 sites by 304 rows), keeping every macro where the
+plan puts it. The row count is a multiple of 8 so that the memories' M4 pins
+land on tracks when the macros are flush with either core edge. The cost is a
+macro-free east end of 64.3 um instead of 80 um and a corridor of 6.48 um
+between the macro rows instead of 11.4 um.
+
+2.2 L1: lane placed on the redrawn outline
+------------------------------------------
+
+The lane was placed at 50.4% (8,666 um2 of 17,198 um2), with 24,507
+instances including 3,245 taps and end caps. Global routing ran with no
+overflow and used 24.5% of M2 to M6. The placed layout and the congestion map
+are in ``runs/img/mre_lane_place.png`` and ``runs/img/mre_lane_rudy.png``.
+
+Setup met at placement parasitics::
+
+    worst slack max 46.24
+    tns max 0.00
+
+With global-route parasitics on the same placement, before repair, the worst
+path was -95.1 ps (TNS -368 ps). It runs from the raw words registered beside
+the six segment-list macros, through each word's syndrome and uncorrectable
+flag, and through an OR over all six words into the scheduler's drop flags,
+``ev_uncorr``, ``ev_corr`` and ``ta_rstat``. The six macros span 130 um of the
+south edge, so the OR crosses the lane after a deep XOR tree. The fix is in
+the RTL: each word's parity and syndrome flag is to be computed from the macro
+read data and registered beside the macro with the raw word, so that the
+next cycle only combines six registered flags.
+
+2.3 L2: first lane clock tree
+-----------------------------
+
+The memory clock pins were moved onto the register tree, the constraints were
+read again after the tree and setup was repaired. Hold repair then stopped at
+its buffer limit (RSZ-0060) after 4,999 buffers. Before repair 2,749
+endpoints failed hold, the worst by 62.9 ps, most of them the west input
+registers (``access_wdata``, ``broadcast_data``) and scan links. The run is
+kept as a failure. The next try frees the HB delay cells for hold and checks
+the skew between gated and free branches before any repair.
+
+2.4 T1: top placed with pre-tree lane views
+-------------------------------------------
+
+The top was placed on a 281.39 x 365.85 um die (height over width 1.3001),
+with the four lanes stacked along the east edge, 5.18 um channels, a 3.02 um
+east buffer strip and a 64.5 um top column. It holds 26,563 instances of its
+own, 6,373 of them taps and end caps. The worst paths run from the ingress
+sideband through the admission logic::
+
+    Startpoint: s_axis_tuser[14] (input port clocked by clk)
+    Endpoint: u_ingress/first$_SDFF_PN0_
+                          425.0  425.0 ^ input external delay
+                                 995.9   data arrival time
+                                -104.0   slack (VIOLATED)
+
+The 425 ps input delay leaves about 490 ps, and the path has eleven gate
+levels of length check and space comparison. The fix is in the RTL: the
+sideband is to be registered at the port while the first beat waits with
+``s_axis_tready`` low, and the admission decision taken from the registered
+copy. The packet rate allows one more admission cycle (10 of 24 cycles).
+
+The lane views used here were written before the lane's clock tree, and they
+give the lane clock pin a tree delay of 1,144.6 ps. Paths into and out of the
+lanes are therefore not judged in this run. The placement report also shows
+a slew of 722 ps against 320 ps on the core reset synchroniser's input gate,
+which is not buffered yet.
