@@ -18,20 +18,20 @@ pass and S1 to S5 from the second.
 +======+================================================+==========+================================================+==============================+
 | R1   | A registered ``s_axis_tready`` cannot depend   | High     | ``s_axis_tready`` comes from a register. The   | Testbench runs test=workload |
 |      | on the waiting beat's length, and a path       |          | first beat waits while its stable sideband is  | (packet_interval at most 24) |
-|      | through logic has only 943 - 425 - 425 - 28 =  |          | checked against every lane's space and a queue | and test=lengths             |
+|      | through logic has only 943 - 425 - 425 - 28 =  |          | checked against every lane's space and a queue | and test=ingress             |
 |      | 65 ps. Admitting only into empty buffers gives |          | slot, both are reserved, and ``s_axis_tready`` |                              |
 |      | about one packet per 39 cycles against 24.     |          | rises for exactly the packet's beats           |                              |
 |      |                                                |          | (specification, section 4.3).                  |                              |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
 | R2   | A 3 ns core reset during an APB command write  | High     | A core reset sets a flag, and the next request | Testbench run                |
-|      | clears the staged address and data while the   |          | is refused with ``pslverr``. After a reset no  | test=core_reset              |
+|      | clears the staged address and data while the   |          | is refused with ``pslverr``. After a reset no  | test=core_reset_apb          |
 |      | request stays high. The core carries out the   |          | request is carried out until the request has   |                              |
 |      | command again and writes zeros to entry 0      |          | been seen low (specification, section 8.3).    |                              |
 |      | without an error.                              |          |                                                |                              |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
 | R3   | A core reset after beat 40 of a 4,096-byte     | High     | The ingress source is reset with the engine    | Testbench runs               |
 |      | packet leaves the source sending the rest,     |          | (integration notes, section 2). The ingress    | test=core_reset and          |
-|      | which the engine takes as new packets with     |          | also checks ``tlast`` against the stated       | test=lengths                 |
+|      | which the engine takes as new packets with     |          | also checks ``tlast`` against the stated       | test=length                  |
 |      | invalid sidebands.                             |          | length, counts a mismatch, pads or cuts every  |                              |
 |      |                                                |          | copy and discards beats up to ``tlast``.       |                              |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
@@ -89,19 +89,36 @@ pass and S1 to S5 from the second.
 |      | commit and write a staged entry to a wrong     |          |                                                |                              |
 |      | index.                                         |          |                                                |                              |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
-| S3   | A source-register commit between two beats of  | Medium   | The source MAC, IPv6 address, hop limit and    | Testbench run test=tables    |
+| S3   | A source-register commit between two beats of  | Medium   | The source MAC, IPv6 address, hop limit and    | Testbench run test=source    |
 |      | one header sends a copy whose source address   |          | traffic class are sampled into the copy's own  |                              |
 |      | is partly old and partly new.                  |          | header registers when its header is started    |                              |
 |      |                                                |          | (specification, section 3.2).                  |                              |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
 | S4   | A core reset that clears the core's read data  | Medium   | The read-data and error-response registers are | Testbench run                |
-|      | while a read's acknowledge is in the           |          | not reset by the core reset and change only    | test=core_reset              |
+|      | while a read's acknowledge is in the           |          | not reset by the core reset and change only    | test=core_reset_apb          |
 |      | synchroniser completes the read with cleared   |          | when a new request is carried out              |                              |
 |      | data and no ``pslverr``.                       |          | (specification, section 8.3).                  |                              |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
-| S5   | A length of 0 or above 4,096 never fits the    | High     | Such a length is a length error. It is         | Testbench run test=lengths   |
+| S5   | A length of 0 or above 4,096 never fits the    | High     | Such a length is a length error. It is         | Testbench run test=length    |
 |      | payload buffer, so ``s_axis_tready`` never     |          | counted, and the packet's beats are accepted   |                              |
 |      | rises and the ingress stops until reset.       |          | and discarded up to ``tlast`` with no lookup   |                              |
 |      |                                                |          | and no reservation (specification, section     |                              |
 |      |                                                |          | 3.2).                                          |                              |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
+
+The testbench runs, the floorplan checks in CI and the early constraint runs
+named above have been run on the current design. Flat timing (R6, S2), the
+top's electrical check (R7), the power and ir checks (R9) and the crossings
+check (S2) need the routed levels and have not been run yet. S2 cannot be
+shown in RTL simulation, because the fault needs a reset edge inside a setup
+window. Until those checks run, S2 rests on the structure of the reset
+generation, in which no register other than the synchroniser stages takes
+the synchroniser's output.
+
+Two faults were found later by the testbench and fixed in the RTL. Both came
+from the delay between a reset pin falling and the registered reset reaching
+the logic, which the S2 fix adds. A beat could be accepted in that window and
+then lost, and after a short ``presetn`` pulse an abandoned access answered
+the master's next access with its stale data. ``s_axis_tready`` and
+``pready`` are now held low from the moment the reset pin falls (testbench
+runs test=core_reset and test=apb_reset).
