@@ -112,8 +112,10 @@ top's electrical check (R7), the power and ir checks (R9) and the crossings
 check (S2) need the routed levels and have not been run yet. S2 cannot be
 shown in RTL simulation, because the fault needs a reset edge inside a setup
 window. Until those checks run, S2 rests on the structure of the reset
-generation, in which no register other than the synchroniser stages takes
-the synchroniser's output.
+generation. Apart from the synchroniser stages, the synchroniser's output
+reaches only the gates that hold ``s_axis_tready``, ``pready`` and the
+ingress acceptance low, and no register that writes a table or starts an APB
+request takes it.
 
 Two faults were found later by the testbench and fixed in the RTL. Both came
 from the delay between a reset pin falling and the registered reset reaching

@@ -43,11 +43,12 @@ module mre_apb (
 
     // A new request waits for the acknowledge of the last one to fall, also
     // after an APB reset that abandoned it.
-    assign start = run && (state == IDLE) && psel && penable && !acknowledge_sync;
+    assign start = rst_n && (state == IDLE) && psel && penable && !acknowledge_sync;
 
     // An APB reset reaches the state machine some edges after presetn falls.
     // Until then an access that the reset abandoned must not answer the
-    // master's next one.
+    // master's next one. Only pready takes the asynchronous term: a request
+    // started from it could capture a mix of old and new held words.
     assign pready = ready && run;
 
     always_ff @(posedge pclk) begin
