@@ -37,15 +37,6 @@ module mre_ingress (
     output logic            length_error
 );
 
-    // Thermometer: bit v is set for every v below the value
-    function automatic logic [15:0] below(input logic [3:0] value);
-        logic [15:0] result;
-        for (int v = 0; v < 16; v++) begin
-            result[v] = 4'(v) < value;
-        end
-        return result;
-    endfunction
-
     // One-hot framing state
     logic            head;
     logic            data;
@@ -53,76 +44,101 @@ module mre_ingress (
     logic            discard;
     logic            ready;
     logic            first;
-    logic [7:0]      whole_left;
-    logic            partial_left;
+    logic [7:0]      beats_left;
+    logic [7:0]      written;
     logic [7:0]      position;
     logic [3:0][7:0] free;
     logic [2:0]      slots_used;
     logic            reserve;
-    logic [7:0]      reserve_whole;
-    logic            reserve_partial;
+    logic [7:0]      reserve_beats;
+
+    // Port registers
+    // Only tready, the first-beat flag and the beat write see tvalid and
+    // tlast through a gate. Everything else works from these copies and from
+    // beat_valid, one cycle behind the port, to keep the port paths at one
+    // or two gates.
+    logic        accept;
+    logic        offered;
+    logic        ended;
+    logic [29:0] sideband;
+
+    assign accept        = s_axis_tvalid && ready && run;
+    assign s_axis_tready = ready && run;
+
+    // The sideband is sampled only while tready is low. A first beat that
+    // follows a last beat without a gap is therefore first sampled at the
+    // edge after tready fell, when the source already holds it.
+    always_ff @(posedge clk) begin
+        if (!ready) begin
+            sideband <= s_axis_tuser;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            offered <= 1'b0;
+            ended   <= 1'b0;
+        end else begin
+            offered <= s_axis_tvalid && !ready;
+            ended   <= accept && s_axis_tlast;
+        end
+    end
 
     // Sideband of the waiting first beat
     logic [12:0] length;
     logic [7:0]  length_whole;
     logic        length_partial;
     logic        length_valid;
+    logic [8:0]  length_beats;
     logic [3:0]  fits;
 
-    assign length         = s_axis_tuser[21:9];
+    assign length         = sideband[21:9];
     assign length_whole   = length[12:5];
     assign length_partial = |length[4:0];
     assign length_valid   = (|length) && !(length[12] && (|length[11:0]));
-
-    // Whole beats plus a partial one against the free beats. The free space
-    // is also kept as thermometers of its two nibbles, so that the late
-    // sideband selects a result instead of running a carry chain.
-    logic [3:0][15:0] high_below;
-    logic [3:0][15:0] high_equal;
-    logic [3:0][15:0] low_below;
-    logic [3:0][15:0] low_within;
+    assign length_beats   = {1'b0, length_whole} + {8'd0, length_partial};
 
     for (genvar k = 0; k < 4; k++) begin : g_fit
-        logic low_fits;
-
-        assign low_fits = length_partial ? low_below[k][length_whole[3:0]] : low_within[k][length_whole[3:0]];
-        assign fits[k]  = high_below[k][length_whole[7:4]] || (high_equal[k][length_whole[7:4]] && low_fits);
+        assign fits[k] = length_beats <= {1'b0, free[k]};
     end
 
     // Admission decision
-    // The sideband arrives late in the cycle, so everything that comes from
-    // registers is gathered first, and the decision enters the next-state
-    // terms last.
     logic open;
     logic admit;
     logic reject;
-    logic accept;
-    logic final_beat;
-    logic write_beat;
 
-    assign open       = head && enable;
-    assign admit      = open && (slots_used != 3'd4) && s_axis_tvalid && length_valid && (&fits);
-    assign reject     = open && s_axis_tvalid && !length_valid;
-    assign accept     = s_axis_tvalid && ready && run;
-    assign write_beat = (data && accept) || fill;
+    assign open   = head && enable && offered;
+    assign admit  = open && (slots_used != 3'd4) && length_valid && (&fits);
+    assign reject = open && !length_valid;
 
-    // Beats left are kept as whole beats plus a partial one, so that the
-    // sideband needs no adder on its way in.
-    assign final_beat = partial_left ? (whole_left == 8'd0) : (whole_left == 8'd1);
+    // Beat count and write position
+    // Both registers lag the beat write by a cycle, and beat_valid brings
+    // them up to date, so that tvalid does not reach their adders.
+    logic [7:0] left;
+    logic       remaining;
+    logic       final_beat;
+    logic       write_beat;
 
-    assign s_axis_tready = ready && run;
+    assign left       = beats_left - {7'd0, beat_valid};
+    assign position   = written + {7'd0, beat_valid};
+    assign remaining  = left != 8'd0;
+    assign final_beat = left == 8'd1;
+    assign write_beat = (data && remaining && accept) || fill;
 
     // Packet framing
+    // The state moves a cycle after the beat that decides it. A beat past the
+    // stated length can be accepted in that cycle, so the write also needs
+    // beats remaining.
     logic data_end;
     logic data_long;
     logic data_short;
     logic discard_end;
     logic fill_end;
 
-    assign data_end    = data && accept && final_beat && s_axis_tlast;
-    assign data_long   = data && accept && final_beat && !s_axis_tlast;
-    assign data_short  = data && accept && !final_beat && s_axis_tlast;
-    assign discard_end = discard && accept && s_axis_tlast;
+    assign data_end    = data && ended && !remaining;
+    assign data_long   = data && !ended && !remaining;
+    assign data_short  = data && ended && remaining;
+    assign discard_end = discard && ended;
     assign fill_end    = fill && final_beat;
 
     always_ff @(posedge clk) begin
@@ -135,26 +151,17 @@ module mre_ingress (
             first   <= 1'b0;
         end else begin
             head    <= (head && !admit && !reject) || data_end || discard_end || fill_end;
-            data    <= admit || (data && !data_end && !data_long && !data_short);
+            data    <= admit || (data && !ended && remaining);
             fill    <= data_short || (fill && !fill_end);
             discard <= reject || data_long || (discard && !discard_end);
-            ready   <= admit || reject || (ready && !data_end && !data_short && !discard_end);
+            ready   <= admit || reject || (ready && !(accept && s_axis_tlast));
             first   <= admit || (first && !accept);
         end
     end
 
     // Loaded while the first beat waits, whatever the decision
     always_ff @(posedge clk) begin
-        if (head) begin
-            whole_left   <= length_whole;
-            partial_left <= length_partial;
-        end else if (write_beat) begin
-            if (whole_left != 8'd0) begin
-                whole_left <= whole_left - 8'd1;
-            end else begin
-                partial_left <= 1'b0;
-            end
-        end
+        beats_left <= head ? length_beats[7:0] : left;
     end
 
     // Events
@@ -174,12 +181,10 @@ module mre_ingress (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             beat_valid <= 1'b0;
-            position   <= 8'd0;
+            written    <= 8'd0;
         end else begin
             beat_valid <= write_beat;
-            if (write_beat) begin
-                position <= position + 8'd1;
-            end
+            written    <= position;
         end
     end
 
@@ -206,49 +211,36 @@ module mre_ingress (
         if (!rst_n) begin
             lookup_valid <= 1'b0;
         end else begin
-            lookup_valid <= data && first && accept;
+            lookup_valid <= first && accept;
         end
     end
 
     always_ff @(posedge clk) begin
         if (first) begin
-            lookup_index       <= s_axis_tuser[8:0];
+            lookup_index       <= sideband[8:0];
             lookup_length      <= length;
-            lookup_next_header <= s_axis_tuser[29:22];
+            lookup_next_header <= sideband[29:22];
             lookup_start       <= position;
         end
     end
 
     // Payload-buffer space per lane, reserved a cycle after the decision
     always_ff @(posedge clk) begin
-        reserve_whole   <= length_whole;
-        reserve_partial <= length_partial;
+        reserve_beats <= length_beats[7:0];
     end
 
     for (genvar k = 0; k < 4; k++) begin : g_free
         logic [7:0] returned;
         logic [7:0] taken;
-        logic       taken_partial;
-        logic [7:0] free_next;
 
-        assign returned      = retire_valid[k] ? retire_beats[k] : 8'd0;
-        assign taken         = reserve ? reserve_whole : 8'd0;
-        assign taken_partial = reserve && reserve_partial;
-        assign free_next     = free[k] + returned - taken - {7'd0, taken_partial};
+        assign returned = retire_valid[k] ? retire_beats[k] : 8'd0;
+        assign taken    = reserve ? reserve_beats : 8'd0;
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
-                free[k]       <= 8'd128;
-                high_below[k] <= below(4'd8);
-                high_equal[k] <= 16'h0100;
-                low_below[k]  <= 16'h0000;
-                low_within[k] <= 16'h0001;
+                free[k] <= 8'd128;
             end else begin
-                free[k]       <= free_next;
-                high_below[k] <= below(free_next[7:4]);
-                high_equal[k] <= 16'd1 << free_next[7:4];
-                low_below[k]  <= below(free_next[3:0]);
-                low_within[k] <= below(free_next[3:0]) | (16'd1 << free_next[3:0]);
+                free[k] <= free[k] + returned - taken;
             end
         end
     end
