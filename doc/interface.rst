@@ -83,8 +83,10 @@ with ``s_axis_tready`` low. While it waits, the engine compares the beat count
 of the packet with the free payload-buffer space of every lane, and checks for
 a free slot in the four-entry dispatch queue. When both are available, it
 reserves the space in every lane and one queue slot, and raises
-``s_axis_tready`` in the next cycle for exactly the packet's beat count. At
-least one cycle with ``s_axis_tready`` low precedes every first beat. The source
+``s_axis_tready`` in the next cycle for exactly the packet's beat count. The
+sideband is registered at the port while the first beat waits and compared
+from that copy in the next cycle, so at least two cycles with
+``s_axis_tready`` low precede every first beat. The source
 may pause inside a packet by holding ``s_axis_tvalid`` low.
 
 ``s_axis_tready`` stays low while the enable bit (CTRL.enable) is 0, during a

@@ -242,8 +242,11 @@ is driven from a register, because a path from the first beat's
 ``s_axis_tuser`` to ``s_axis_tready`` would have 943 - 425 - 425 - 28 = 65 ps,
 which the two port buffers use up. The first beat waits at the port with
 ``s_axis_tready`` low, and its sideband is stable there because the source
-holds it while ``s_axis_tvalid`` is high. The wait comes before edge A, so it
-does not add to the latency.
+holds it while ``s_axis_tvalid`` is high. The sideband is registered at the
+port in the first cycle of the wait, and the length check and the space
+comparison are made from that copy in the second, so that every path from an
+``s_axis_`` port to a register passes at most two gates. The wait comes
+before edge A, so it does not add to the latency.
 
 5. Throughput
 =============
@@ -265,7 +268,7 @@ Lookups per packet          one entry                  1
 Each lane is busy in every cycle at this rate, so its two copies must follow
 each other without an idle cycle. The scheduler therefore reads the next
 copy's segment list and builds its header while the current copy streams. The
-ingress is busy for 9 of the 24 cycles.
+ingress is busy for 10 of the 24 cycles.
 
 With ``COPIES`` = 2 one copy streams and one is prepared. When the streaming
 copy's last beat is accepted, its credit returns and the dispatcher sends the
