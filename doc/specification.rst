@@ -261,7 +261,7 @@ Quantity                    Derivation                 Value
 Bytes in a copy             98 + 256                   354
 Beats in a copy             ceil(354 / 32)             12
 Lane cycles per packet      2 copies x 12 beats        24
-Ingress cycles per packet   256 / 32 beats + 1 wait    9
+Ingress cycles per packet   256 / 32 beats + 2 waits   10
 Lookups per packet          one entry                  1
 =========================== ========================== ========
 
