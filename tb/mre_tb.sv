@@ -1500,34 +1500,43 @@ module mre_tb;
     endtask
 
     // Packets admitted while one lane's port is held low from idle
+    // A rejected packet (no requests) reserves nothing, so it passes whenever
+    // it reaches the port.
     function int stalled_admissions(int requests [$], int beats [$]);
       int used;
       int packed_beats;
       int complete;
-      int fit;
+      int valid;
       used     = 0;
       complete = 0;
       for (int i = 0; i < requests.size(); i++) begin
+        if (requests[i] == 0) begin
+          continue;
+        end
         used += requests[i];
         if (used > COPIES) begin
           break;
         end
         complete++;
       end
+
       packed_beats = 0;
-      fit          = 0;
-      for (int i = 0; i < beats.size(); i++) begin
-        packed_beats += beats[i];
-        if (packed_beats > BUFFER_BEATS) begin
-          break;
+      valid        = 0;
+      for (int i = 0; i < requests.size(); i++) begin
+        if (requests[i] > 0) begin
+          packed_beats += beats[i];
+          if (valid == complete + QUEUE_ENTRIES || packed_beats > BUFFER_BEATS) begin
+            return i;
+          end
+          valid++;
         end
-        fit++;
       end
-      return complete + QUEUE_ENTRIES < fit ? complete + QUEUE_ENTRIES : fit;
+      return requests.size();
     endfunction
 
     // Holds one lane's port low from idle and checks how far the others run ahead
-    task stall_check(int lane, int indices [$], int lengths [$], int hold);
+    // A packet sends sent[i] beats where given and nonzero, else its stated count.
+    task stall_check(int lane, int indices [$], int lengths [$], int hold, int sent [$] = {});
       int     requests [$];
       int     beats    [$];
       int     expected;
@@ -1536,7 +1545,11 @@ module mre_tb;
       logic [113:0] entry;
       for (int i = 0; i < indices.size(); i++) begin
         entry = current_entry(indices[i]);
-        requests.push_back(model.lane_copies(entry, lane) > 0 ? model.lane_copies(entry, lane) : 1);
+        if (!length_valid(13'(lengths[i]))) begin
+          requests.push_back(0);
+        end else begin
+          requests.push_back(model.lane_copies(entry, lane) > 0 ? model.lane_copies(entry, lane) : 1);
+        end
         beats.push_back(stated_beats(13'(lengths[i])));
       end
       expected = stalled_admissions(requests, beats);
@@ -1548,7 +1561,7 @@ module mre_tb;
       admitted_before = admitted_total;
       copies_before   = copies_done[lane];
       for (int i = 0; i < indices.size(); i++) begin
-        send(indices[i], lengths[i], 0, 0);
+        send(indices[i], lengths[i], 0, i < sent.size() ? sent[i] : 0);
       end
       wait_cycles(hold);
       process_admissions(1'b1);
@@ -2158,6 +2171,10 @@ module mre_tb;
     // ------------------------------------------------------------------------
     task run_length();
       int index [2];
+      int indices [$];
+      int lengths [$];
+      int sent [$];
+      int lane;
       setup_common();
       index = '{'h0C0, 'h1C1};
       program_replication(index[0], make_entry(4, lane_permutation(), random_slots(4)));
@@ -2194,6 +2211,22 @@ module mre_tb;
         wait_drained(30000);
         check_counters();
       end
+
+      // Discarded beats against a full payload buffer
+      // The held lane keeps 128 beats of three packets, two copies each. The
+      // tail of the third and two rejected packets follow, and a beat of
+      // theirs written to the buffer would land on the first packet, which
+      // that lane has still to read.
+      all_ready();
+      lane    = $urandom_range(LANES - 1);
+      indices = '{index[1], index[1], index[1], index[0], index[1], index[0]};
+      lengths = '{2017 + $urandom_range(31), 993 + $urandom_range(31), 993 + $urandom_range(31), 0,
+                  4097 + $urandom_range(4094), 1 + $urandom_range(600)};
+      sent    = '{0, 0, 32 + 20 + $urandom_range(8), 9 + $urandom_range(8), 9 + $urandom_range(8), 0};
+      stall_check(lane, indices, lengths, 800, sent);
+      ready_percent[lane] = 100;
+      wait_drained(10000);
+      check_counters();
     endtask
 
     // ------------------------------------------------------------------------
