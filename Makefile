@@ -20,7 +20,7 @@ SYNTH_VT := LVT RVT
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK) \
        DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: ci ci-bench check-reset-x check-own-cases memset check-withdrawn \
+.PHONY: pictures ci ci-bench check-reset-x check-own-cases memset check-withdrawn \
         lane-netlist lane-synth lane-floorplan lane-global-place lane-place lane-gate lane-cts lane-abstract \
         top-netlist top-synth top-floorplan top-place \
         check-floorplan early-lane early-top check-cases ci-flow ci
@@ -203,6 +203,16 @@ check-reset-x:
 
 check-own-cases: lane-place
 	LANE_ODB=$(LANE_RESULTS)/3_place.odb tclsh scripts/check_cases.tcl
+
+# ============================================================================
+# Layout pictures
+# ============================================================================
+pictures: lane-place top-place
+	mkdir -p build/pictures
+	PICTURE_ODB=$(LANE_RESULTS)/3_place.odb PICTURE_PNG=build/pictures/mre_lane PICTURE_RES=0.1 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init scripts/picture.tcl
+	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=build/pictures/mre PICTURE_RES=0.25 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init scripts/picture.tcl
 
 # ============================================================================
 # Continuous integration

@@ -21,6 +21,7 @@ L0    mre_lane 59752a4   placement      n/a     n/a      n/a    n/a        n/a  
 L1    mre_lane 2782a48   placement      +46.2   0        -12.1  0 (GRT)    n/a   17,198 core
 L2    mre_lane 2782a48   clock tree     failed  failed   -62.9  n/a        n/a   17,198 core
 T1    mre      2782a48   placement      -104.0  -526.5   n/a    n/a        n/a   100,951 core
+T2    mre      7f9f2ea   placement      +97.4   0        n/a    n/a        n/a   100,951 core
 ===== ======== ========= ============== ======= ======== ====== ========== ===== ===========
 
 2. Records
@@ -98,3 +99,34 @@ give the lane clock pin a tree delay of 1,144.6 ps. Paths into and out of the
 lanes are therefore not judged in this run. The placement report also shows
 a slew of 722 ps against 320 ps on the core reset synchroniser's input gate,
 which is not buffered yet.
+
+2.5 T2: top placed with the registered ingress sideband
+-------------------------------------------------------
+
+The ingress sideband is now registered at the port while the first beat
+waits, and the admission decision is taken from that copy one cycle later
+(the packet waits two cycles instead of one, 10 of its 24 cycles at the
+workload rate). Nothing else changed, and the lane views are still the
+pre-tree ones of L1. The placed top meets setup at SS::
+
+    tns max 0.00
+    worst slack max 97.39
+
+The top now holds 25,585 instances of its own (19,212 cells and 6,373 taps
+and end caps), against 26,563 in T1: the ingress lost the 256 thermometer
+flops that served the late sideband. The congestion estimate
+(``runs/img/mre_rudy.png``) is highest along the column's east side, where
+the broadcast and the request registers at the four lane mouths sit; routing
+there will have to use M7 over the lanes. The slew of 727 ps against 320 ps
+on the core reset synchroniser's input gate is still there, because repair
+does not buffer the ``rst_n`` input net.
+
+The table compares the two runs.
+
+===================== ============ ============
+Figure                T1           T2
+===================== ============ ============
+Setup WNS at SS       -104.0 ps    +97.4 ps
+Setup TNS at SS       -526.5 ps    0
+Own instances         26,563       25,585
+===================== ============ ============

@@ -32,12 +32,12 @@ and is an estimate.
 | First-copy latency | at most 15 cycles, equal to the model | 12 cycles on every lane and header length, model 12 | bench, e8d2680 |
 | Packet interval, 8 branches, 256 bytes | at most 24 cycles | 24.00 | bench, e8d2680 |
 | Lane setup WNS at SS, placed | 943 ps period (goal at placement: WNS no worse than -47 ps) | +46.2 ps, TNS 0 | L1, 2782a48 |
-| Top setup WNS at SS, placed | as above | -104.0 ps, TNS -526.5 ps (ingress sideband paths) | T1, 2782a48 |
-| Placed instances | about 130,000 | 124,591 (4 x 24,507 + 26,563 own, taps included) | L1, T1 |
+| Top setup WNS at SS, placed | as above | +97.4 ps, TNS 0 | T2, 7f9f2ea |
+| Placed instances | about 130,000 | 123,613 (4 x 24,507 + 25,585 own, taps included) | L1, T2 |
 | Lane utilisation | 52% | 50.4% placed (sized for 52% routed) | L1 |
-| SLVT share | at most 35% at every level | 0% at both levels, placed | L1, T1 |
-| Outline aspect | 1.3 (1.295 to 1.305) | 281.39 x 365.85 um, 1.3001 | T1 |
-| Channels between lanes | at most 12 um | 5.18 um, no cells | T1 |
+| SLVT share | at most 35% at every level | 0% at both levels, placed | L1, T2 |
+| Outline aspect | 1.3 (1.295 to 1.305) | 281.39 x 365.85 um, 1.3001 | T2 |
+| Channels between lanes | at most 12 um | 5.18 um, no cells | T2 |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | mutants, e8d2680 |
 | Hold, both corners; routing; DRC; LVS; IR drop | see sign-off | not run yet | |
 
@@ -53,9 +53,10 @@ Closed:
   placement for both levels, and `signoff run --early` on both levels.
 
 Open:
-- Top setup at placement misses the -47 ps goal on the ingress sideband
-  paths (-104 ps). The lane misses by -95 ps on the SEC-DED flag paths once
-  global-route wire estimates are used.
+- The lane meets setup at placement parasitics (+46 ps) but misses by 95 ps
+  on the SEC-DED flag paths with global-route wire estimates.
+- The top's paths into and out of the lanes are not judged yet, because the
+  lane views come from the lane before its clock tree.
 - Lane clock tree: hold repair stopped at its buffer limit (RSZ-0060).
 - Routing, GDS, flat timing, a whole sign-off run at every level, and the
   own scan shift simulation have not been run.
@@ -74,6 +75,7 @@ as signed off.
 | `make memset` | Builds the restricted memory set under `build/memset` |
 | `make lane-place`, `make top-place` | Flow of each level to detailed placement |
 | `make check-reset-x` | Four-state reset simulation in Icarus |
+| `make pictures` | Placement and congestion pictures of both placed levels under `build/pictures` |
 
 Build results go to `build/`, which may be a link to a cache folder. Each
 stage is redone when the content of its inputs changes.
