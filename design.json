@@ -2,6 +2,8 @@
   "top": "mre",
   "files": [
     "rtl/common/mre_secded_enc.sv",
+    "rtl/common/mre_secded_check.sv",
+    "rtl/common/mre_secded_correct.sv",
     "rtl/common/mre_secded_dec.sv",
     "rtl/common/mre_sram_sp_256x64.sv",
     "rtl/common/mre_sram_1r1w_128x64.sv",

@@ -155,8 +155,28 @@ module mre_seg_table #(
     // ------------------------------------------------------------------------
     // Raw words beside the macros
     // ------------------------------------------------------------------------
+    // Each word's syndrome and flags are formed from the macro output and
+    // registered with the word beside its macro. The drop decision in the
+    // next cycle then ORs six registered flags, because six decoders spread
+    // along the lane's edge do not fit in front of it.
+    logic [WORDS-1:0][5:0]  read_syndrome;
+    logic [WORDS-1:0]       read_corrected;
+    logic [WORDS-1:0]       read_uncorrectable;
+
+    for (genvar word = 0; word < WORDS; word++) begin : g_check
+        mre_secded_check u_checker (
+            .code          (macro_rdata[word]),
+            .syndrome      (read_syndrome[word]),
+            .corrected     (read_corrected[word]),
+            .uncorrectable (read_uncorrectable[word])
+        );
+    end
+
     logic                   raw_clock;
     logic [WORDS-1:0][63:0] raw_words;
+    logic [WORDS-1:0][5:0]  raw_syndrome;
+    logic [WORDS-1:0]       corrected;
+    logic [WORDS-1:0]       uncorrectable;
 
     mre_clock_gate u_raw_gate (
         .clk     (clk),
@@ -166,26 +186,27 @@ module mre_seg_table #(
     );
 
     always_ff @(posedge raw_clock) begin
-        raw_words <= macro_rdata;
+        raw_words     <= macro_rdata;
+        raw_syndrome  <= read_syndrome;
+        corrected     <= read_corrected;
+        uncorrectable <= read_uncorrectable;
     end
 
     // ------------------------------------------------------------------------
     // Correction
     // ------------------------------------------------------------------------
     logic [WORDS-1:0][56:0] data_words;
-    logic [WORDS-1:0]       corrected;
-    logic [WORDS-1:0]       uncorrectable;
     // reserved entry bits have no load
     /* verilator lint_off UNUSEDSIGNAL */
     logic [341:0]           entry;
     /* verilator lint_on UNUSEDSIGNAL */
 
     for (genvar word = 0; word < WORDS; word++) begin : g_decode
-        mre_secded_dec u_decoder (
-            .code          (raw_words[word]),
-            .data          (data_words[word]),
-            .corrected     (corrected[word]),
-            .uncorrectable (uncorrectable[word])
+        mre_secded_correct u_corrector (
+            .code      (raw_words[word]),
+            .syndrome  (raw_syndrome[word]),
+            .corrected (corrected[word]),
+            .data      (data_words[word])
         );
     end
 
