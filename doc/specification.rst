@@ -194,7 +194,7 @@ A + 4    Top     Dispatcher register with each lane's first branch
 A + 5    Top     Register at the lane's mouth
 A + 6    Lane    Lane input register
 A + 7    Lane    Segment-list macros sample the node address
-A + 8    Lane    Raw words registered beside the macros
+A + 8    Lane    Raw words, syndromes and flags registered by the macros
 A + 9    Lane    SEC-DED correction
 A + 10   Lane    Header builder register with beat 0 (header bytes 0 to 31)
 A + 11   Lane    Rotator and egress register, ``m_axis_tvalid`` high
@@ -355,7 +355,11 @@ Every table word is a (64,57) SEC-DED codeword, laid out as the interface
 specification, section 5, states. Words are checked and corrected on every
 read without software, as for the memories of LEON-1 Processor, First
 Evaluation Results, sections 3.3 and 4. The raw words are registered beside
-the macros and corrected in a cycle of their own.
+the macros and corrected in a cycle of their own. In a lane, each word's
+syndrome and its corrected and uncorrectable flags are computed from the
+macro's read data and registered with the raw word, because the six macros
+span 130 um of the lane and the drop decision must combine all six words in
+the next cycle.
 
 An entry is written whole. Software stages its words and a commit writes all of
 them in one cycle, since each word of an entry sits in its own macro at the
