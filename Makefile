@@ -20,7 +20,7 @@ SYNTH_VT := LVT RVT
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK) \
        DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: pictures ci ci-bench check-reset-x check-own-cases memset check-withdrawn \
+.PHONY: lane-grt-timing pictures ci ci-bench check-reset-x check-own-cases memset check-withdrawn \
         lane-netlist lane-synth lane-floorplan lane-global-place lane-place lane-gate lane-cts lane-abstract \
         top-netlist top-synth top-floorplan top-place \
         check-floorplan early-lane early-top check-cases ci-flow ci
@@ -92,6 +92,10 @@ lane-gate: lane-place
 	                 GATE_ENDPOINTS=$$([ $$mode = func ] && echo 1 || echo 0) \
 	                 $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/gate.tcl RUN_LOG_NAME_STEM=3_gate_$$mode || exit 1; \
 	             done'
+
+# Placement judged with global-route parasitics
+lane-grt-timing: lane-place
+	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/grt_timing.tcl RUN_LOG_NAME_STEM=grt_timing
 
 lane-cts: lane-place
 	$(STAGE) $(LANE_STAMPS)/cts.hash $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc \

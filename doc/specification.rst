@@ -818,3 +818,8 @@ for ASAP7 blocks of this size. ``COPIES`` = 4 would already stand at about
 estimates for 2 and 4 scale the lane's placed count by its synthesised count.
 The top's placed count includes 6,373 taps and end caps along the tall column
 and the east buffer strip, which is why it exceeds the 18,000 estimate.
+
+The counts above are from the first placement of each level. After the
+ingress sideband was registered and the lane's SEC-DED flags were moved next
+to the macros, the top holds 25,562 instances of its own and each lane
+24,251, 122,566 in all at placement.

@@ -22,6 +22,8 @@ L1    mre_lane 2782a48   placement      +46.2   0        -12.1  0 (GRT)    n/a  
 L2    mre_lane 2782a48   clock tree     failed  failed   -62.9  n/a        n/a   17,198 core
 T1    mre      2782a48   placement      -104.0  -526.5   n/a    n/a        n/a   100,951 core
 T2    mre      7f9f2ea   placement      +97.4   0        n/a    n/a        n/a   100,951 core
+L3    mre_lane 77193d0   placement      +44.2   0        n/a    0 (GRT)    n/a   17,198 core
+T3    mre      77193d0   placement      +94.9   0        n/a    n/a        n/a   100,951 core
 ===== ======== ========= ============== ======= ======== ====== ========== ===== ===========
 
 2. Records
@@ -130,3 +132,58 @@ Setup WNS at SS       -104.0 ps    +97.4 ps
 Setup TNS at SS       -526.5 ps    0
 Own instances         26,563       25,585
 ===================== ============ ============
+
+2.6 L3: lane with registered SEC-DED flags
+------------------------------------------
+
+Each segment-list word's syndrome and its corrected and uncorrectable flags
+are now registered beside the macro with the raw word, so the drop decision
+only combines six registered flags. The lane holds 24,251 instances (21,006
+cells and 3,245 taps and end caps). At placement parasitics setup still
+meets::
+
+    tns max 0.00
+    worst slack max 44.21
+
+With global-route parasitics (``make lane-grt-timing``) the SEC-DED paths are
+gone from the worst endpoints. Two endpoints still miss, both on the table
+read-data register, fed from the source registers' read multiplexer over a
+long wire that a small buffer drives::
+
+    u_table/ta_rdata[49]  -59.93 (VIOLATED)
+    u_table/ta_rdata[61]  -52.76 (VIOLATED)
+         1   29.5  145.3   47.8  722.6 v u_table/place2788/Y (BUFx2_ASAP7_75t_L)
+         1    0.7   30.6  228.8  951.5 v u_table/_6341_/Y (OA211x2_ASAP7_75t_L)
+
+The worst slack with global-route parasitics moves from -95.1 ps (TNS -368
+ps) in L1 to -59.9 ps (TNS -112.7 ps). The remaining misses are a wire that
+placement-stage repair did not see, and timing repair after the clock tree
+runs with global-route parasitics. Whether it closes them is not known until
+the clock tree runs.
+
+The table compares the two lane runs.
+
+================================ ============ ============
+Figure                           L1           L3
+================================ ============ ============
+Setup WNS, placement parasitics  +46.2 ps     +44.2 ps
+Setup WNS, global route          -95.1 ps     -59.9 ps
+Setup TNS, global route          -368 ps      -112.7 ps
+Instances                        24,507       24,251
+================================ ============ ============
+
+2.7 T3: top on the views of L3
+------------------------------
+
+The top was placed again with the registered sideband of T2 and lane views
+written from L3, still before the lane's clock tree. Setup meets at SS with
+placement parasitics::
+
+    tns max 0.00
+    worst slack max 94.90
+
+The top holds 25,562 instances of its own (19,189 cells and 6,373 taps and
+end caps). Two scan inputs of broadcast mouth registers miss the 320 ps slew
+limit by 0.2 ps, and the core reset synchroniser's input gate still sees
+716 ps. Both are left to repair after the clock tree. Paths into and out of
+the lanes are still not judged, for the reason given under T1.

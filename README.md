@@ -31,13 +31,13 @@ and is an estimate.
 |---|---|---|---|
 | First-copy latency | at most 15 cycles, equal to the model | 12 cycles on every lane and header length, model 12 | bench, e8d2680 |
 | Packet interval, 8 branches, 256 bytes | at most 24 cycles | 24.00 | bench, e8d2680 |
-| Lane setup WNS at SS, placed | 943 ps period (goal at placement: WNS no worse than -47 ps) | +46.2 ps, TNS 0 | L1, 2782a48 |
-| Top setup WNS at SS, placed | as above | +97.4 ps, TNS 0 | T2, 7f9f2ea |
-| Placed instances | about 130,000 | 123,613 (4 x 24,507 + 25,585 own, taps included) | L1, T2 |
+| Lane setup WNS at SS, placed | 943 ps period (goal at placement: WNS no worse than -47 ps) | +44.2 ps, TNS 0; -59.9 ps, TNS -112.7 ps with global-route parasitics | L3, 77193d0 |
+| Top setup WNS at SS, placed | as above | +94.9 ps, TNS 0 | T3, 77193d0 |
+| Placed instances | about 130,000 | 122,566 (4 x 24,251 + 25,562 own, taps included) | L3, T3 |
 | Lane utilisation | 52% | 50.4% placed (sized for 52% routed) | L1 |
-| SLVT share | at most 35% at every level | 0% at both levels, placed | L1, T2 |
-| Outline aspect | 1.3 (1.295 to 1.305) | 281.39 x 365.85 um, 1.3001 | T2 |
-| Channels between lanes | at most 12 um | 5.18 um, no cells | T2 |
+| SLVT share | at most 35% at every level | 0% at both levels, placed | L3, T3 |
+| Outline aspect | 1.3 (1.295 to 1.305) | 281.39 x 365.85 um, 1.3001 | T3 |
+| Channels between lanes | at most 12 um | 5.18 um, no cells | T3 |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | mutants, e8d2680 |
 | Hold, both corners; routing; DRC; LVS; IR drop | see sign-off | not run yet | |
 
@@ -53,8 +53,9 @@ Closed:
   placement for both levels, and `signoff run --early` on both levels.
 
 Open:
-- The lane meets setup at placement parasitics (+46 ps) but misses by 95 ps
-  on the SEC-DED flag paths with global-route wire estimates.
+- The lane meets setup at placement parasitics (+44 ps) but misses by 60 ps
+  on two table read-data endpoints with global-route parasitics, a long wire
+  that repair after the clock tree has to close.
 - The top's paths into and out of the lanes are not judged yet, because the
   lane views come from the lane before its clock tree.
 - Lane clock tree: hold repair stopped at its buffer limit (RSZ-0060).
