@@ -73,7 +73,7 @@ foreach path $lef_files {
     incr kept
 }
 
-# Liberty views: timing kept, placeholder power tables left out
+# Liberty views: timing kept, placeholder power tables and leakage left out
 foreach path $lib_files {
     set name [file tail $path]
     if {[withdrawn $name]} continue
@@ -81,12 +81,15 @@ foreach path $lib_files {
     set timing_before [regexp -all {\ytiming\s*\(} $text]
     lassign [strip_internal_power $text $path] text removed
     if {[regexp {internal_power} $text]} { fail "internal_power left in $name" }
+    set leakage [regsub -all {\ycell_leakage_power\s*:\s*[0-9.eE+-]+\s*;} $text {cell_leakage_power : 0.0;} text]
+    if {$leakage == 0} { fail "no cell_leakage_power in $name" }
+    if {[regexp {\ycell_leakage_power\s*:\s*[0-9.eE+-]*[1-9]} $text]} { fail "leakage left in $name" }
     if {[regexp -all {\ytiming\s*\(} $text] != $timing_before || $timing_before == 0} {
         fail "timing groups of $name changed"
     }
     if {[regexp -all "\{" $text] != [regexp -all "\}" $text]} { fail "unbalanced braces in $name" }
     write_text $out/lib/$name $text
-    puts "memset: $name, $removed power tables removed, $timing_before timing groups kept"
+    puts "memset: $name, $removed power tables and the leakage removed, $timing_before timing groups kept"
     incr kept
 }
 
