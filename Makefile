@@ -178,7 +178,8 @@ TOP_ROUTE_SETTINGS := flow/mre/synth.mk flow/mre/floorplan.mk flow/mre/place.mk 
 
 top-cts: top-place
 	$(STAGE) $(TOP_STAMPS)/cts.hash $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_ROUTE_SETTINGS) \
-	    flow/common/cts_pre.tcl flow/common/cts_post.tcl constraints/mre.func.sdc -- \
+	    flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/mre/cts_post.tcl constraints/mre.func.sdc \
+	    $(LANE_RESULTS)/mre_lane_slow.lib -- \
 	    $(TOP_ORFS) do-cts
 
 top-grt: top-cts

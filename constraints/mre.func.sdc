@@ -11,13 +11,15 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 28 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold  8  [get_clocks {clk pclk}]
 
-# Test mode is off in functional mode
-set_case_analysis 0 [get_ports test_mode]
-
-# SCAN_FREE is set by the flow only, so that shift paths also get hold repair.
+# SCAN_FREE is set by the flow only, so that shift paths also get hold repair
+# and the test enables get buffer trees, which repair skips on a constant net.
 if {![info exists ::env(SCAN_FREE)]} {
-    # Scan shift is off in functional mode
+    # Test mode and scan shift are off in functional mode
+    set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Routed slews read up to 1.7 times the placement estimate on wide nets
+    set_max_fanout 16 [current_design]
 }
 
 # ----------------------------------------------------------------------------

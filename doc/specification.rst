@@ -392,8 +392,12 @@ top's tree feeds the top's registers, the four replication-table macros and the
 clock pins of the four lanes, and each lane has its own tree. The top's tree is
 balanced so that lane registers and top registers see the same arrival. A
 lane's clock pin is therefore reached earlier than a top register by the lane's
-own insertion delay. That delay is measured on the routed lane and given to the
-top's clock tree as the target for the lane pins. A memory's clock pin loads
+own insertion delay, which the routed lane's views carry. The tree builder
+matches the lane pins to it only coarsely, so once the tree is built each lane
+pin gets a chain of clock buffers (``BUFx12_ASAP7_75t_L``, about 21 ps each at
+SS). Buffers are added until the pin's arrival plus the lane's insertion delay
+reaches the mean arrival at the top's core registers at SS, within half a
+buffer. A memory's clock pin loads
 as much as a leaf of registers, so each register file and SRAM has a leaf
 buffer of its own. It is driven from the net above the leaf of the nearest
 ungated register, so that the memory and the registers around it see the
@@ -658,7 +662,24 @@ Top    M2 to M7      M4 and M6 horizontal, M7         M7 straps, M8 and M9
 ====== ============= ================================ ========================
 
 The top's M7 straps join the lanes' M6 supply pins. The M8 and M9 mesh is fed
-at bump points 50 um apart on each rail. The static IR-drop limit of 3% per
+at bump points 50 um apart on each rail, on every fourth strap of the rail. The
+top's straps are given in the following table (widths and pitches in um, the
+pitch from one VDD and VSS pair to the next).
+
+===== =========== ======= ======= =======================================
+Layer Direction   Width   Pitch   Placement
+===== =========== ======= ======= =======================================
+M7    vertical    0.544   5.4     One pair on the lanes' centre line
+M8    horizontal  2.0     12.5    Over the whole die
+M9    vertical    2.0     12.5    Bumps on every fourth pair
+===== =========== ======= ======= =======================================
+
+Static drop analysis at the top draws each lane's current at the middle of
+every one of its M6 supply pins, so one M7 pair straddles the lanes' vertical
+centre line. The top's M5 and M6 straps stop 0.54 um short of the lanes, whose
+edge strips their obstructions leave open.
+
+The static IR-drop limit of 3% per
 rail is divided between the levels, since their drops add. A lane is allowed
 1.0% and the top 2.0%, which at the typical supply of 0.70 V is 7 mV and 14 mV.
 Each macro counts at its budget of section 6.3.

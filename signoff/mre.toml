@@ -100,6 +100,14 @@ stage  = "layout"
 reason = "flops are swapped to scan flops after the floorplan and chained by location after global placement"
 
 # ============================================================================
+# Unread inputs
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_tkeep", "s_axis_tuser[30]", "s_axis_tuser[31]"]
+reason = "the ingress ignores the byte enables, since the length field states the payload bytes, and the two top sideband bits are reserved (Furling-MRE Interface Specification, section 2.1)"
+
+# ============================================================================
 # Coverage
 # ============================================================================
 [[coverage.exclude]]

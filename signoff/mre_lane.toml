@@ -74,6 +74,14 @@ stage  = "layout"
 reason = "flops are swapped to scan flops after the floorplan and chained by location after global placement"
 
 # ============================================================================
+# Unread inputs
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the lane keeps the test_mode port of its port list (Furling-MRE Interface Specification, section 9) but has no load for it, because its reset arrives synchronised from the top, which bypasses its own synchronisers in test mode, and its clock gates take the test enable from scan_en"
+
+# ============================================================================
 # Coverage
 # ============================================================================
 [[coverage.exclude]]

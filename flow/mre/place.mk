@@ -22,3 +22,11 @@ export IO_PLACER_V           = M5 M7
 export PLACE_PINS_ARGS       = -min_distance 2 -min_distance_in_tracks
 export PRE_IO_PLACEMENT_TCL  = $(ROOT)/flow/mre/pins.tcl
 export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/common/supplies.tcl
+
+# ----------------------------------------------------------------------------
+# Repair margins
+# ----------------------------------------------------------------------------
+# Routed slews came out 1.5 to 1.7 times the placement estimate, so repair
+# works to 60% of the slew limit.
+export SLEW_MARGIN           = 40
+export CAP_MARGIN            = 20
