@@ -20,6 +20,11 @@ if {![info exists ::env(SCAN_FREE)]} {
 } else {
     # Routed slews read up to 1.7 times the placement estimate on wide nets
     set_max_fanout 16 [current_design]
+
+    # Test mode is static, and free here only so that its net is buffered.
+    # Timed from clk, it would reach the APB outputs through the reset
+    # bypass and leave a 4 ns miss that repair cannot close.
+    set_false_path -from [get_ports test_mode]
 }
 
 # ----------------------------------------------------------------------------
