@@ -10,6 +10,11 @@ set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+
+# The flow constraints leave test_mode free so that placement's repair
+# buffers its net. Its bypass paths through the reset synchronisers are no
+# functional paths, so from the tree on it is held at 0 as in sign-off.
+set_case_analysis 0 [get_ports test_mode]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
