@@ -193,10 +193,11 @@ top-route: top-grt
 # Final database, netlist, parasitics and GDS with the lane's GDS merged
 top-final: top-route lane-final
 	$(STAGE) $(TOP_STAMPS)/final.hash $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_ROUTE_SETTINGS) \
-	    flow/mre/final.mk flow/mre/final_pre.tcl flow/common/eco.tcl flow/common/eco_apply.tcl \
+	    flow/mre/final.mk flow/mre/final_pre.tcl flow/common/eco.tcl flow/mre/eco_ports.tcl flow/common/eco_apply.tcl \
 	    $(LANE_RESULTS)/6_final.gds -- \
 	    bash -c '$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc && \
 	             $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+	             $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mre/eco_ports.tcl RUN_LOG_NAME_STEM=6_eco_ports && \
 	             $(TOP_ORFS) do-6_final.sdc do-6_report do-gds'
 
 # ============================================================================
