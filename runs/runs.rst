@@ -30,6 +30,7 @@ L4    mre_lane 59775ff   global route   +1.0    0        +6.0   0          n/a  
 L5    mre_lane f7aa8d5   sign-off       +10.7   0        +0.7   0          0     17,198 core
 T4    mre      59775ff   global route   +4.7    0        -0.5   0          n/a   100,951 core
 T5    mre      f7aa8d5   sign-off       -87.5   -504.8   -84.2  0          2 DRT 100,951 core
+T6    mre      b750f76   sign-off       +7.1    0        +2.5   0          2 DRT 100,951 core
 ===== ======== ========= ============== ======= ======== ====== ========== ===== ===========
 
 2. Records
@@ -391,3 +392,143 @@ the top (21,200 flops, chain 8 with 4,461) and on the lane's eight. The top
 holds 28,983 placed instances of its own (6,373 of them taps and end caps)
 and each lane 24,600, 127,383 in the block, fill cells aside. SLVT is 0.3%
 of the top's instances and 0.1% of the lane's.
+
+2.12 T6: top rebuilt on the routed lane's views
+-----------------------------------------------
+
+The top was rebuilt from synthesis on the views of the routed lane (L5) with
+the fixes that T5's reports called for (commits d62ca2c to b750f76, ``make
+top-final TOP_CORES=12``).
+
+*Grid.* The lanes' macro grid now has a 0.54 um halo. In T5 the top's M5 and
+M6 straps ran through the edge strips of the lanes, which the lanes'
+obstructions leave open, and met the lanes' own M5 and M6 there. That was
+both the VDD to VSS short and the ten DRC markers beside ``u_lane2``. The
+drop of 3.96% sat at the lanes' centres because static drop analysis draws a
+lane's whole current at the middle of each of its M6 supply pins, so the
+M7 straps nearest the centre line and the mesh above them carried 25 mW each.
+Variants of the grid were solved on T5's placement with the same sources and
+instance powers as sign-off, with the results given in the following table.
+
+======================================================= ======= =======
+Top grid (T5 placement, lanes at 24.75 mW each)         VSS     VDD
+======================================================= ======= =======
+T5: M7 0.544 um at 10.8 um, M8 and M9 1.6 um at 25 um   3.96%   3.85%
+M7 pair on the lanes' centre line, lane halo            3.25%   n/a
+and M8 and M9 at 12.5 um                                2.05%   2.19%
+and M7 at 5.4 um                                        1.91%   2.10%
+M7 at 5.4 um, M8 and M9 2.0 um at 12.5 um (T6)          1.67%   1.79%
+M7 at 10.8 um, M8 and M9 2.0 um at 12.5 um              1.80%   1.87%
+======================================================= ======= =======
+
+M7 is limited to 0.544 um by the kit's width table, and M8 and M9 to 2.0 um.
+On T6's own floorplan, with the lanes and memories alone, the grid read 1.70%
+(VSS) and 1.79% (VDD).
+
+*Lane clock pins.* After the tree, ``flow/mre/cts_post.tcl`` adds
+``BUFx12_ASAP7_75t_L`` buffers in front of each lane's clock pin until the
+pin's arrival plus the lane's clock-tree delay from its slow view (311 ps)
+reaches the mean arrival at the top's core registers. Seven buffers were
+added::
+
+    cts_post: core registers at 553.4 ps, lane clock tree 311.0 ps
+    cts_post: u_lane0 clock pin at 239.0 ps, registers at 549.9 ps
+    cts_post: u_lane3 clock pin at 243.4 ps, registers at 554.4 ps
+
+*Slew.* The 682 pins over the limit in T5 were scan enables, scan inputs and
+flop outputs on wide nets, and ``test_mode``, which the flow held constant,
+so that repair never buffered it (800 ps at the lane pins). On T5's worst
+pins the placement estimate read 60% of the extracted slew, as the following
+table shows.
+
+============================================ ============= ==============
+Pin (T5, SS)                                 Estimate (ps) Extracted (ps)
+============================================ ============= ==============
+``u_dispatch/g_slot[3].length[0]$_DFF_P_/SI`` 301.5        472.8
+``u_ingress/beat_data[86]$_SDFF_PP0_/SE``      386.2        593.1
+``u_broadcast/_2076_/A``                       280.9        458.3
+============================================ ============= ==============
+
+Repair now works to 60% of the slew limit (``SLEW_MARGIN`` 40,
+``CAP_MARGIN`` 20) with a fanout of 16 in the flow's constraints, and
+``test_mode`` is left free in the flow's constraints until the tree, so that
+placement buffers it. The first start left it free without an exception and
+reported a 4.2 ns miss from ``test_mode`` to ``pready`` through the reset
+bypass, and the second a like miss from ``presetn``. Both were stopped, and
+the run kept the second one's placement, with ``test_mode`` held at 0 from
+the tree on. Clock leaves hold at most 20 registers.
+
+*Flow.* Placement took 15 minutes, the tree 10 and global routing 23, with no
+overflow (22.6% of M2 to M7 used, M7 22.3%). Hold repair added 1,527 cells at
+the tree and 985 at global routing. Detailed routing took 94 minutes on 12
+threads (11,112 violations after the first pass, 2,045 after the second) and
+ended with the same two M4 spacing violations at the replication-table macro
+pins as T4. The threshold-voltage repair of the routed database made 24 swaps
+from register endpoints. A whole sign-off run then found one output port,
+``scan_out[1]``, 17.6 ps short at SS on its way from ``u_lane3`` to the north
+edge, and two pins 8 and 10 ps over the slew limit. ``eco.tcl`` walks back
+from register pins only, so ``flow/mre/eco_ports.tcl`` now follows it in the
+final stage and made 10 swaps along the failing port's path and 2 on the
+slow pins' drivers.
+
+The whole sign-off run on this database (``signoff run signoff/mre.toml
+--record``) passed timing at every corner in both modes, the electrical
+limits, IR drop, DRC on the deck's 215 windows, the traced LVS and the
+lane's LEF, where T5 failed each of them. The lines that follow are from
+its log::
+
+    fail slew/func/TT: 86.957 ps (at most 60), g_port[1].u_port/lane_rst_n_out$_DFF_P_/CLK; 26 of 4552 pins over
+    fail rules/Metal_Spacing/M4: 2 ... u_rep_table/macro_rdata[64] at 17.788 240.744 um,
+         ... u_rep_table/macro_rdata[128] at 17.788 124.344 um
+    fail pending/*: nothing fails under the pending row mre:drc:*: remove the row
+    fail pending/shorts: nothing fails under the pending row mre:lvs:shorts: remove the row
+    fail mre_lane: build/signoff/mre_lane/report.json says OPEN
+    figures: ... power_mw=113.08 period_ns=0.943 setup_slack_ns=0.007147 hold_slack_ns=0.002503 ...
+
+The run read the pending list from before the run, so the rows that no
+longer fail counted as failures. With them removed the top is open on the
+clock slew, the two routing violations and the lane's open run. The clock
+leaf ``clknet_leaf_52_clk_regs`` holds 16 lane-mouth registers spread over
+67 um in y, despite the 25 um cluster diameter given to the tree builder.
+The routing violations sit at the ``rd_out[0]`` pin of the upper macro of
+each stacked pair of the replication table, 48 nm above the lower macro,
+whose M4 obstruction reaches its top edge. Both need a new tree or
+floorplan, which this run did not have time for.
+
+The table compares T6 with T5.
+
+=============================== ================ ================
+Figure (sign-off)               T5               T6
+=============================== ================ ================
+Setup WNS, SS                   -87.5 ps         +7.1 ps
+Hold WNS, SS                    -84.2 ps         +14.7 ps
+Hold WNS, FF                    n/a              +2.5 ps
+Pins over the slew limit, SS    682              0
+Clock slew, TT                  94.6 ps          87.0 ps
+IR drop, VSS and VDD            3.96%, 3.85%     1.68%, 1.66%
+LVS                             1 short          clean
+DRC (judged rules)              10 markers       0
+Power at the workload           112.69 mW        113.08 mW
+Own placed instances            28,983           32,566
+SLVT share                      0.3%             2.5%
+=============================== ================ ================
+
+Flat timing (``make flat-timing``) now misses by 8.0 ps of setup on paths
+out of the lanes and by 3.2 ps of hold at SS, as the table shows (ps).
+
+======= ====== ============ ============ ========== ==========
+Mode    Corner Setup WNS    Setup TNS    Hold WNS   Hold TNS
+======= ====== ============ ============ ========== ==========
+func    SS     -8.0         -11.6        -3.2       -3.3
+func    FF     +156.8       0            -0.1       -0.1
+shift   SS     +509.4       0            -3.2       -3.3
+shift   FF     +731.6       0            -0.1       -0.1
+======= ====== ============ ============ ========== ==========
+
+The clock report gives the reason. With routed parasitics the top's
+registers are clocked at 526.9 ps on average at SS, and the lanes' at 494.7
+to 509.9 ps, where the tree's estimate had both at about 553 ps. The scan
+shift simulation passes on all ten chains of the top and the eight of the
+lane, and the four-state reset simulation, utilisation, channels (5.18 um),
+SLVT share and withdrawn-macro checks pass. The routed top is in
+``runs/img/mre_final.png``.

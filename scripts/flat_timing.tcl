@@ -313,4 +313,6 @@ puts [join $lines \n]
 if {[llength $unannotated]} {
     fail "unannotated loaded nets in [join $unannotated {, }] (listed in each session's report.txt)"
 }
-exit 0
+
+# A miss fails the check, so that make signoff reports it
+exit [expr {$met ? 0 : 1}]
