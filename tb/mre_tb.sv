@@ -1973,7 +1973,8 @@ module mre_tb;
       int           node;
       bring_up();
       program_source(random_source());
-      setup_nodes(2, 8'($urandom));
+      // Slot 0 carries a VLAN tag and two carriers, so that every field is read
+      setup_nodes(2, {6'($urandom), 2'b11});
       program_replication('h0C7, two_per_lane_entry(random_lane_order(), 4'($urandom), 0, 1));
       program_replication('h1B8, make_entry(4, lane_permutation(), random_slots(2)));
       empty = 114'({$urandom, $urandom, $urandom, $urandom});
@@ -2000,10 +2001,11 @@ module mre_tb;
       end
       check_counters();
 
-      // Segment-list words of the nodes in use, on every lane
-      words  = '{0, 1, 2, 3, 4, 5, 0, 2, 3, 5, 1, 4};
-      first  = '{0, 8, model.data_position(33), 32, 1, 62, 3, 0, 4, 16, 2, 63};
-      second = '{-1, -1, -1, -1, -1, -1, 9, 44, 50, 60, -1, 0};
+      // Segment-list words of the nodes in use, on every lane, then
+      // positions 6 of word 4 (second carrier) and 7 of word 1 (VLAN tag)
+      words  = '{0, 1, 2, 3, 4, 5, 0, 2, 3, 5, 1, 4, 4, 4, 4, 4, 1, 1, 1, 1};
+      first  = '{0, 8, model.data_position(33), 32, 1, 62, 3, 0, 4, 16, 2, 63, 6, 6, 6, 6, 7, 7, 7, 7};
+      second = '{-1, -1, -1, -1, -1, -1, 9, 44, 50, 60, -1, 0, -1, -1, -1, -1, -1, -1, -1, -1};
       for (int i = 0; i < words.size(); i++) begin
         lanes.push_back(i % LANES);
       end
