@@ -486,8 +486,13 @@ its log::
     figures: ... power_mw=113.08 period_ns=0.943 setup_slack_ns=0.007147 hold_slack_ns=0.002503 ...
 
 The run read the pending list from before the run, so the rows that no
-longer fail counted as failures. With them removed the top is open on the
-clock slew, the two routing violations and the lane's open run. The clock
+longer fail counted as failures. A second whole run on the same database,
+with those rows removed (a884984), ends::
+
+    SIGNOFF OPEN mre (not signed off): 26 passed; open: routing, clocks, levels
+
+It is open on the clock slew, the two routing violations and the lane's open
+run. The clock
 leaf ``clknet_leaf_52_clk_regs`` holds 16 lane-mouth registers spread over
 67 um in y, despite the 25 um cluster diameter given to the tree builder.
 The routing violations sit at the ``rd_out[0]`` pin of the upper macro of

@@ -19,10 +19,11 @@ restricted memory set (no `fakeram_256x128`).
 
 The design is **not signed off**. Both levels are routed to GDS and judged by
 a whole sign-off run. The lane's run ends SIGNOFF OPEN on two listed items
-(the RTL comparison and its VSS drop). The top's run (T6) passes timing at
-every corner in both modes, the electrical limits, IR drop, DRC, LVS and
-the lane's LEF, and leaves the clock slew of 26 register pins and two
-routing violations at replication-table macro pins (section "Status").
+(the RTL comparison and its VSS drop). The top's run (T6) ends SIGNOFF OPEN
+with 26 checks passed, timing at every corner in both modes, the electrical
+limits, IR drop, DRC and LVS among them. It is open on the clock slew of 26
+register pins, two routing violations at replication-table macro pins and
+the lane's open run (section "Status").
 
 ## Targets and measured results
 
@@ -90,8 +91,11 @@ Open:
   top's `levels` check. Each stands in `signoff/pending` with its cause.
 - Chain 8 holds all 4,461 of the top's own core flops, twice the length of
   the chains through the lanes, so it sets the shift time.
-- Mutants that survive in the lane's run (3 of 30 and 2 of 20, above the
-  limits of 26 and 14) have no targeted test yet.
+- Five mutants survive in the lane's run, which kills 27 of 30 and 18 of 20
+  (the limits are 26 and 14). Two of them (3 and 23, in the segment-list
+  corrector at positions 6 and 7) survive the errors that the bench's
+  secded run now plants at those positions on every lane, for a cause not
+  yet found. The others (5, 97 and 107) have no targeted test.
 
 ## Use
 
