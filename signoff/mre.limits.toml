@@ -80,3 +80,9 @@ figure = "outline_aspect"
 value = "die_height_um / die_width_um"
 min = 1.295
 max = 1.305
+
+# Outline frozen with the RTL: four lanes, their channels, the top column
+[[goal]]
+figure = "die_area_um2"
+min = 102400
+max = 103000

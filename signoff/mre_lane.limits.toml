@@ -25,3 +25,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at 52% utilisation, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+min = 18150
+max = 18300
