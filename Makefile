@@ -17,7 +17,8 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # swap critical cells to SLVT.
 SYNTH_VT := LVT RVT
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK) \
+# The flow's steps within one call run in order, even under make -j
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK) \
        DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: lane-grt-timing pictures ci ci-bench check-reset-x check-own-cases memset check-withdrawn \
@@ -178,7 +179,7 @@ TOP_ROUTE_SETTINGS := flow/mre/synth.mk flow/mre/floorplan.mk flow/mre/place.mk 
 
 top-cts: top-place
 	$(STAGE) $(TOP_STAMPS)/cts.hash $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_ROUTE_SETTINGS) \
-	    flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/mre/cts_post.tcl constraints/mre.func.sdc \
+	    flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/mre/cts_post.tcl flow/mre/lane_tree.tcl constraints/mre.func.sdc \
 	    $(LANE_RESULTS)/mre_lane_slow.lib -- \
 	    $(TOP_ORFS) do-cts
 
@@ -193,9 +194,10 @@ top-route: top-grt
 # Final database, netlist, parasitics and GDS with the lane's GDS merged
 top-final: top-route lane-final
 	$(STAGE) $(TOP_STAMPS)/final.hash $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_ROUTE_SETTINGS) \
-	    flow/mre/final.mk flow/mre/final_pre.tcl flow/common/eco.tcl flow/mre/eco_ports.tcl flow/common/eco_apply.tcl \
-	    $(LANE_RESULTS)/6_final.gds -- \
+	    flow/mre/final.mk flow/mre/final_pre.tcl flow/mre/balance.tcl flow/mre/lane_tree.tcl flow/common/eco.tcl flow/mre/eco_ports.tcl \
+	    flow/common/eco_apply.tcl $(LANE_RESULTS)/6_final.gds -- \
 	    bash -c '$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc && \
+	             $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mre/balance.tcl RUN_LOG_NAME_STEM=6_balance && \
 	             $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
 	             $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mre/eco_ports.tcl RUN_LOG_NAME_STEM=6_eco_ports && \
 	             $(TOP_ORFS) do-6_final.sdc do-6_report do-gds'
@@ -354,6 +356,9 @@ check-cases-final: check-scan-case
 	    FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
 	    sta -no_init -exit -threads 1 scripts/flat_timing.tcl > $(FINAL_CASES)/flat_top.log 2>&1
 	grep -q "flat_timing: FAIL: unannotated loaded nets" $(FINAL_CASES)/flat_top.log
+	! FLAT_OUT=$(FINAL_CASES)/flat_reset FLAT_MODES=func FLAT_RESET_APB='u_resets/apb_pipe[2]*' $(FLAT_INPUTS) \
+	    sta -no_init -exit -threads 1 scripts/flat_timing.tcl > $(FINAL_CASES)/flat_reset.log 2>&1
+	grep -q "flat_timing: FAIL: reset source apb: no register matches" $(FINAL_CASES)/flat_reset.log
 	CASE_IN=$(LANE_RESULTS)/6_final.odb CASE_OUT=$(FINAL_CASES)/clock_unconnected.odb \
 	    openroad -exit -no_init -threads 1 tests/cases/clock_unconnected.tcl
 	! CLOCK_ODB=$(FINAL_CASES)/clock_unconnected.odb CLOCK_SDC=$(LANE_RESULTS)/6_final.sdc CLOCK_CORNER=slow \
@@ -396,7 +401,12 @@ pictures: lane-place top-place
 # ============================================================================
 # Every landing: lock, design, bench, coverage and mutants at the top, where the lanes
 # are tested, then the lane's flow and the constraint checks of both levels.
-ci: ci-bench ci-flow check-reset-x check-own-cases check-cases
+# The bench and the lane's flow run side by side, each at its own thread count.
+.PHONY: ci-parts
+ci:
+	$(MAKE) --no-print-directory -j4 ci-parts
+
+ci-parts: ci-bench ci-flow check-reset-x check-own-cases check-cases
 
 ci-bench:
 	signoff run signoff/mre.toml --only lock,design,bench,coverage,mutants --out build/signoff/mre.ci

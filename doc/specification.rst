@@ -546,14 +546,19 @@ chains of one clock domain each. They are given in the following table.
 Chain     Domain    Path
 ========= ========= ==========================================================
 0 to 7    ``clk``   ``scan_in[i]``, chain i of ``u_lane0``, ``u_lane1``,
-                    ``u_lane2`` and ``u_lane3`` in that order,
-                    ``scan_out[i]``
-8         ``clk``   Registers of the top's core logic
+                    ``u_lane2`` and ``u_lane3`` in that order, segment i of
+                    the top's core registers, ``scan_out[i]``
+8         ``clk``   The remaining registers of the top's core logic
 9         ``pclk``  Registers of the APB side
 ========= ========= ==========================================================
 
 Each lane has eight chains of its own, stitched when the lane is hardened, and
-the top joins them in series. Flops are swapped and chains stitched by location
+the top joins them in series. The top's core registers are shared out so that
+the nine ``clk`` chains are of equal length, and no ``clk`` chain may be longer
+than 1.1 times their mean. The segments take the registers at the north end of
+the top column, next to the scan ports, and chain 8 takes the rest. Each chain
+therefore ends on a register of the top near its ``scan_out`` pin, which keeps
+the functional-mode output path short. Flops are swapped and chains stitched by location
 with the project's own OpenDB script, since ``scan_replace`` fails on ASAP7.
 Every register that is scanned has a synchronous reset or none, because no
 ASAP7 scan flop has an asynchronous reset. No chain ends on the first stage of

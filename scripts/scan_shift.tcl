@@ -6,7 +6,7 @@
 # block.
 
 set root    [file normalize [file join [file dirname [info script]] ..]]
-set threads 4
+set threads [expr {[info exists ::env(SCAN_THREADS)] ? $::env(SCAN_THREADS) : 4}]
 set started [clock seconds]
 
 # Shift mode: both clocks in phase, enables on. The reset synchronisers
@@ -412,7 +412,33 @@ array unset raw
 # Chain trace
 # ----------------------------------------------------------------------------
 # Back from a scan output through buffers, inverters, scan flops (SI to
-# QN or Q) and hardened blocks, to the input port that feeds it.
+# QN or Q) and hardened blocks, to the input port that feeds it. The clock
+# ports of the flops passed give the chain's domain.
+
+# Clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_root {module net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {![info exists ::driver($module,$net)]} { return "" }
+        lassign $::driver($module,$net) kind instance pin
+        if {$kind eq "port"} { return $net }
+        if {$kind eq "assign"} {
+            set net $instance
+            continue
+        }
+        set cell $::master($module,$instance)
+        if {[string match ICG* $cell]} {
+            set input CLK
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $cell]} {
+            set input A
+        } else {
+            return ""
+        }
+        set pins $::connections($module,$instance)
+        if {![dict exists $pins $input]} { return "" }
+        set net [dict get $pins $input]
+    }
+    return ""
+}
 
 proc visit {module key chain} {
     if {[info exists ::visited($module,$key)]} {
@@ -424,6 +450,7 @@ proc visit {module key chain} {
 proc trace {module net chain} {
     set length   0
     set inverted 0
+    set roots    {}
     set from     $net
     set limit    [expr {[llength $::instances($module)] + 16}]
     for {set step 0} {$step < $limit} {incr step} {
@@ -431,7 +458,7 @@ proc trace {module net chain} {
         if {![info exists ::driver($module,$net)]} { error "$from ($net) has no driver" }
         lassign $::driver($module,$net) kind instance pin
         if {$kind eq "port"} {
-            return [list $net $length $inverted]
+            return [list $net $length $inverted $roots]
         }
         if {$kind eq "assign"} {
             set net $instance
@@ -451,14 +478,24 @@ proc trace {module net chain} {
             }
             lassign $::through($cell,$pin) status result
             if {$status eq "error"} { error "in $instance ($cell): $result" }
-            lassign $result port sublength subinverted
+            lassign $result port sublength subinverted subroots
             incr length $sublength
             set inverted [expr {$inverted ^ $subinverted}]
+            foreach subroot [dict keys $subroots] {
+                set root ""
+                if {$subroot ne "" && [dict exists $pins $subroot]} {
+                    set root [clock_root $module [dict get $pins $subroot]]
+                }
+                dict set roots $root 1
+            }
             set from "$port of $instance"
         } elseif {[info exists ::direction($cell,SI)] && $pin in {Q QN}} {
             visit $module $instance $chain
             incr length
             set inverted [expr {$inverted ^ ($pin eq "QN")}]
+            set root ""
+            if {[dict exists $pins CLK]} { set root [clock_root $module [dict get $pins CLK]] }
+            dict set roots $root 1
             set port SI
             set from "SI of $instance"
         } elseif {[regexp {^(BUF|HB)} $cell] && $pin eq "Y"} {
@@ -487,13 +524,14 @@ set chains [expr {$msb + 1}]
 set broken  0
 set longest 0
 set total   0
+set domain_chains {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     if {[catch {trace $top "scan_out\[$chain\]" "chain $chain"} result]} {
         set trace($chain) [list error $result]
         incr broken
         continue
     }
-    lassign $result port length inverted
+    lassign $result port length inverted roots
     if {$port ne "scan_in\[$chain\]"} {
         set trace($chain) [list error "scan_out\[$chain\] comes from $port through $length flops"]
         incr broken
@@ -502,6 +540,37 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set trace($chain) [list ok $length $inverted]
     set longest [expr {max($longest, $length)}]
     incr total $length
+
+    if {[dict size $roots] != 1 || [dict exists $roots ""]} {
+        set domain($chain) ""
+        set unclocked($chain) "clock not found on every flop ([join [lmap root [dict keys $roots] {expr {$root eq "" ? "none" : $root}}] {, }])"
+    } else {
+        set domain($chain) [lindex [dict keys $roots] 0]
+        dict lappend domain_chains $domain($chain) $chain
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+# No chain may be longer than 1.1 times the mean of its clock domain
+set balance 1.1
+set balance_lines {}
+dict for {clock members} $domain_chains {
+    set sum 0
+    foreach chain $members { incr sum [lindex $trace($chain) 1] }
+    set mean  [expr {double($sum) / [llength $members]}]
+    set limit [expr {$balance * $mean}]
+    set most  0
+    foreach chain $members {
+        set length [lindex $trace($chain) 1]
+        set most [expr {max($most, $length)}]
+        if {$length > $limit} {
+            set unbalanced($chain) [format "%d flops, %.2f times the %s mean of %.1f" $length [expr {$length / $mean}] $clock $mean]
+        }
+    }
+    lappend balance_lines [format "scan_shift: %s, %d of %d chains, mean %.1f, longest %d (%.2f of the mean, limit %.2f)" \
+        $clock [llength $members] $chains $mean $most [expr {$most / $mean}] $balance]
 }
 
 # Every scan flop and every block's scan output once on a chain
@@ -541,11 +610,13 @@ puts "scan_shift: $top, $chains chains, [flat_flops $top] scan flops"
 for {set chain 0} {$chain < $chains} {incr chain} {
     lassign $trace($chain) status length inverted
     if {$status eq "ok"} {
-        puts [format "scan_shift: chain %-2d length %5d  %s" $chain $length [expr {$inverted ? "inverted" : "true"}]]
+        puts [format "scan_shift: chain %-2d length %5d  %-8s  %s" $chain $length [expr {$inverted ? "inverted" : "true"}] \
+            [expr {$domain($chain) eq "" ? "no clock" : $domain($chain)}]]
     } else {
         puts [format "scan_shift: chain %-2d broken: %s" $chain $length]
     }
 }
+foreach line $balance_lines { puts $line }
 if {[llength $missed]} {
     puts "scan_shift: [llength $missed] scan flops or block outputs on no chain, first [lindex $missed 0]"
 }
@@ -735,6 +806,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         if {$errors} { lappend notes "$errors of $bits bits differ" }
     }
     if {[info exists observed($chain)]} { lappend notes $observed($chain) }
+    if {[info exists unclocked($chain)]} { lappend notes $unclocked($chain) }
+    if {[info exists unbalanced($chain)]} { lappend notes "unbalanced: $unbalanced($chain)" }
     if {[llength $notes]} {
         puts "scan_shift: chain $chain FAIL: [join $notes {, }]"
         incr failed
@@ -745,6 +818,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
 set times "trace [expr {$traced - $started}] s, build [expr {$built - $traced}] s, run [expr {$simulated - $built}] s"
 if {$failed || [llength $missed]} {
-    fail "$failed of $chains chains of $top broken, [llength $missed] scan flops or block outputs on no chain ($times)"
+    fail "$failed of $chains chains of $top broken or unbalanced, [llength $missed] scan flops or block outputs on no chain ($times)"
 }
 puts "scan_shift: PASS, $chains chains of $top, $total flops shifted ($times)"

@@ -4,10 +4,15 @@
 include = "signoff/mre.limits.toml"
 design  = "design.json"
 
+# Flow variants of the top and of the lane views that it reads
+[vars]
+variant = "base"
+lane    = "base"
+
 [files]
-synth = "build/flow/results/asap7/mre/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/mre/base/6_final.odb"
-gds   = "build/flow/results/asap7/mre/base/6_final.gds"
+synth = "build/flow/results/asap7/mre/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/mre/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/mre/$variant/6_final.gds"
 
 # ============================================================================
 # Modes
@@ -35,13 +40,13 @@ output_ns = [0.0, 0.425]
 # ============================================================================
 [[macro]]
 name = "mre_lane"
-lef  = "build/flow/results/asap7/mre_lane/base/mre_lane.lef"
-gds  = "build/flow/results/asap7/mre_lane/base/6_final.gds"
+lef  = "build/flow/results/asap7/mre_lane/$lane/mre_lane.lef"
+gds  = "build/flow/results/asap7/mre_lane/$lane/6_final.gds"
 
 [macro.lib]
-slow    = "build/flow/results/asap7/mre_lane/base/mre_lane_slow.lib"
-typical = "build/flow/results/asap7/mre_lane/base/mre_lane_typical.lib"
-fast    = "build/flow/results/asap7/mre_lane/base/mre_lane_fast.lib"
+slow    = "build/flow/results/asap7/mre_lane/$lane/mre_lane_slow.lib"
+typical = "build/flow/results/asap7/mre_lane/$lane/mre_lane_typical.lib"
+fast    = "build/flow/results/asap7/mre_lane/$lane/mre_lane_fast.lib"
 
 [[macro]]
 name  = "fakeram_256x64"

@@ -4,10 +4,14 @@
 include = "signoff/mre_lane.limits.toml"
 design  = "designs/mre_lane.json"
 
+# Flow variant of the lane
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/mre_lane/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/mre_lane/base/6_final.odb"
-gds   = "build/flow/results/asap7/mre_lane/base/6_final.gds"
+synth = "build/flow/results/asap7/mre_lane/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/mre_lane/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/mre_lane/$variant/6_final.gds"
 
 # ============================================================================
 # Modes

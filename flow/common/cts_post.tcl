@@ -54,6 +54,53 @@ foreach entry $held {
     dict lappend memories $inst_name $pin_name
 }
 
+# A memory leaf buffer draws the most current of any cell near the macro
+# edges, where the rails of short rows reach a strap only at one end. It is
+# put across the nearest M5 supply pair that lies over rows, so that its
+# rails meet the via stacks at the buffer.
+proc ::strap_centres {block net_name} {
+    set centres {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+            lappend centres [list [expr {([$wire xMin] + [$wire xMax]) / 2}] [$wire yMin] [$wire yMax]]
+        }
+    }
+    return $centres
+}
+set ground_straps [::strap_centres $block VSS]
+set power_straps  [::strap_centres $block VDD]
+set rows [lmap row [$block getRows] {$row getBBox}]
+
+proc ::under_straps {x y width} {
+    upvar 1 ground_straps ground_straps power_straps power_straps rows rows
+    set best ""
+    foreach strap $ground_straps {
+        lassign $strap centre bottom top
+        if {$y < $bottom || $y > $top} continue
+        set partner ""
+        foreach other $power_straps {
+            lassign $other other_centre other_bottom other_top
+            if {$y < $other_bottom || $y > $other_top} continue
+            if {$partner eq "" || abs($other_centre - $centre) < abs($partner - $centre)} {
+                set partner $other_centre
+            }
+        }
+        if {$partner eq ""} continue
+        set left [expr {($centre + $partner) / 2 - $width / 2}]
+        set clear 0
+        foreach box $rows {
+            if {$left >= [$box xMin] && $left + $width <= [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                set clear 1
+            }
+        }
+        if {$clear && ($best eq "" || abs($left + $width / 2 - $x) < abs($best + $width / 2 - $x))} {
+            set best $left
+        }
+    }
+    return $best
+}
+
 set count 0
 dict for {inst_name pin_names} $memories {
     set memory [$block findInst $inst_name]
@@ -78,8 +125,14 @@ dict for {inst_name pin_names} $memories {
     foreach pin_name $pin_names {
         [$memory findITerm $pin_name] connect $net
     }
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    set left [::under_straps [expr {int($x)}] [expr {int($y)}] [[$best getMaster] getWidth]]
+    if {$left eq ""} {
+        error "cts_post: no supply strap pair over rows near $inst_name"
+    }
+    $buffer setLocation $left [expr {int($y)}]
     $buffer setPlacementStatus PLACED
+    puts [format "cts_post: clkbuf_memory_%d for %s at x %.3f, pin at x %.3f" $count $inst_name \
+        [expr {double($left) / [$block getDbUnitsPerMicron]}] [expr {$x / [$block getDbUnitsPerMicron]}]]
     incr count
 }
 puts "cts_post: $count memory leaf buffers on the register tree"

@@ -74,6 +74,11 @@ foreach inst [$block getInsts] {
 }
 set margin $::env(ECO_SETUP_MARGIN)
 
+# Swaps of an earlier session, such as the top's clock balance
+if {[info exists ::env(ECO_EARLIER_SWAPS)]} {
+    source $::env(RESULTS_DIR)/$::env(ECO_EARLIER_SWAPS)
+}
+
 # ----------------------------------------------------------------------------
 # Setup: faster flavours along the failing paths
 # ----------------------------------------------------------------------------

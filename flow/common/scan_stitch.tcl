@@ -79,6 +79,23 @@ proc ::scan_port_buffer {name port_net logic_net input} {
 }
 set ::scan_buffer_master $buffer_master
 
+# Block scan output ahead of a port net, back through buffers
+proc ::scan_block_output {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        lassign [::scan_driver $net] kind driver
+        if {$kind ne "pin"} {
+            return -code error "scan_stitch: [$net getName] has no driving cell"
+        }
+        set master [[$driver getInst] getMaster]
+        if {[$master isBlock]} { return $driver }
+        if {![regexp {^(BUF|HB)} [$master getName]]} {
+            return -code error "scan_stitch: [$net getName] comes from [$master getName], not a block"
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return -code error "scan_stitch: no block ahead of [$net getName]"
+}
+
 # ----------------------------------------------------------------------------
 # Scan flops by clock domain
 # ----------------------------------------------------------------------------
@@ -109,6 +126,15 @@ dict for {root insts} $domains {
 # ----------------------------------------------------------------------------
 # Chains
 # ----------------------------------------------------------------------------
+# SCAN_BLOCK_FLOPS gives, by chain number, the flops that a chain already
+# passes through hardened blocks. Such a chain takes a segment of this level's
+# flops behind the last block, sized so that all chains of the clock come out
+# equal. The chain then ends on a flop of this level near its scan pins.
+set block_flops {}
+if {[info exists ::env(SCAN_BLOCK_FLOPS)]} {
+    set block_flops $::env(SCAN_BLOCK_FLOPS)
+}
+
 set chain_total 0
 dict for {root chains} $::env(SCAN_CHAINS) {
     if {![dict exists $domains $root]} {
@@ -141,90 +167,175 @@ dict for {root chains} $::env(SCAN_CHAINS) {
         set pins [lsort -integer -index 1 $pins]
     }
 
+    # Walks start at the pin edge
+    set die [$block getDieArea]
+    if {$along} {
+        set centre [expr {([$die yMin] + [$die yMax]) / 2}]
+    } else {
+        set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+    }
+    if {[lindex [lindex $pins 0] [expr {$along + 1}]] > $centre} {
+        set outward_sort -decreasing
+        set inward_sort  -increasing
+    } else {
+        set outward_sort -increasing
+        set inward_sort  -decreasing
+    }
+
     set placed {}
     foreach inst $flops {
         lassign [$inst getLocation] x y
         lappend placed [list $inst $x $y]
     }
-    set placed [lsort -integer -index [expr {$across + 1}] $placed]
 
-    # Equal bands, each walked out along one half and back along the other
-    set total [llength $placed]
+    # Flops a chain, counting those in blocks
+    set length_total [llength $placed]
+    foreach chain $chains {
+        if {[dict exists $block_flops $chain]} {
+            incr length_total [dict get $block_flops $chain]
+        }
+    }
+    set sizes    {}
+    set through  {}
+    set own      {}
+    set segments 0
     for {set band 0} {$band < $count} {incr band} {
-        set first [expr {$band * $total / $count}]
-        set last  [expr {($band + 1) * $total / $count - 1}]
-        set members [lrange $placed $first $last]
-        set middle  [expr {[llength $members] / 2}]
-        set outward [lsort -integer -index [expr {$along + 1}] [lrange $members 0 [expr {$middle - 1}]]]
-        set inward  [lsort -integer -decreasing -index [expr {$along + 1}] [lrange $members $middle end]]
-        set order   [lmap member [concat $outward $inward] {lindex $member 0}]
-
-        # Move a synchroniser first stage away from the chain end
-        if {[dict exists $first_stages [[lindex $order end] getName]]} {
-            for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
-                if {![dict exists $first_stages [[lindex $order $index] getName]]} break
-            }
-            if {$index < 0} { error "scan_stitch: chain of synchroniser first stages only" }
-            set moved [lindex $order $index]
-            set order [concat [lreplace $order $index $index] [list $moved]]
-        }
-
         set chain [lindex [lindex $pins $band] 0]
-
-        # Scan input through a port buffer
-        set scan_in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-        set head_net [odb::dbNet_create $block "scan_head_$chain"]
-        ::scan_port_buffer "scan_in_buffer_$chain" $scan_in_net $head_net 1
-        set previous $head_net
-
-        foreach inst $order {
-            set scan_input [$inst findITerm SI]
-            if {[$scan_input getNet] ne "NULL"} {
-                error "scan_stitch: SI of [$inst getName] is already connected"
-            }
-            $scan_input connect $previous
-            set previous [[$inst findITerm QN] getNet]
-            if {$previous eq "NULL"} {
-                set previous [odb::dbNet_create $block "scan_tail_[$inst getName]"]
-                [$inst findITerm QN] connect $previous
-            }
+        set size  [expr {($band + 1) * $length_total / $count - $band * $length_total / $count}]
+        if {[dict exists $block_flops $chain]} {
+            incr size -[dict get $block_flops $chain]
+            lappend through $chain
+            incr segments $size
+        } else {
+            lappend own $chain
         }
+        if {$size < 1} { error "scan_stitch: chain $chain is too long in its blocks to balance" }
+        dict set sizes $chain $size
+    }
 
-        # Scan output: the tie cell of the RTL gives way to a port buffer
-        set scan_out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-        foreach iterm [$scan_out_net getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set driver [$iterm getInst]
-            set driver_master [[$driver getMaster] getName]
-            if {[string match TIELO* $driver_master]} {
-                foreach load [$scan_out_net getITerms] {
-                    if {$load ne $iterm} { error "scan_stitch: scan_out\[$chain\] shares its tie with logic" }
+    # Segments take the flops nearest the pin edge
+    set segment_flops {}
+    if {$segments} {
+        set nearest [lsort -integer $outward_sort -index [expr {$along + 1}] $placed]
+        foreach member [lrange $nearest 0 [expr {$segments - 1}]] {
+            dict set segment_flops [[lindex $member 0] getName] 1
+        }
+    }
+    set through_members {}
+    set own_members     {}
+    foreach member $placed {
+        if {[dict exists $segment_flops [[lindex $member 0] getName]]} {
+            lappend through_members $member
+        } else {
+            lappend own_members $member
+        }
+    }
+
+    # Bands across each group, each walked out along one half and back along the other
+    foreach {group_chains members} [list $through $through_members $own $own_members] {
+        if {![llength $group_chains]} continue
+        set members [lsort -integer -index [expr {$across + 1}] $members]
+        set first 0
+        foreach chain $group_chains {
+            set last    [expr {$first + [dict get $sizes $chain] - 1}]
+            set band    [lrange $members $first $last]
+            set first   [expr {$last + 1}]
+            set middle  [expr {[llength $band] / 2}]
+            set outward [lsort -integer $outward_sort -index [expr {$along + 1}] [lrange $band 0 [expr {$middle - 1}]]]
+            set inward  [lsort -integer $inward_sort -index [expr {$along + 1}] [lrange $band $middle end]]
+            set order   [lmap member [concat $outward $inward] {lindex $member 0}]
+            set segment [expr {$chain in $through}]
+
+            # Move a synchroniser first stage away from the chain end
+            if {[dict exists $first_stages [[lindex $order end] getName]]} {
+                for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+                    if {![dict exists $first_stages [[lindex $order $index] getName]]} break
                 }
-                $iterm disconnect
-                set alone 1
-                foreach other [$driver getITerms] {
-                    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set alone 0 }
-                }
-                if {$alone} { odb::dbInst_destroy $driver }
-            } elseif {[string match BUF* $driver_master]} {
-                set buffer_input [$driver findITerm A]
-                lassign [::scan_driver [$buffer_input getNet]] kind tie
-                if {$kind ne "pin" || ![string match TIELO* [[[$tie getInst] getMaster] getName]]} {
-                    error "scan_stitch: scan_out\[$chain\] is driven by logic"
-                }
-                $buffer_input disconnect
-                $buffer_input connect $previous
-                set previous ""
+                if {$index < 0} { error "scan_stitch: chain of synchroniser first stages only" }
+                set moved [lindex $order $index]
+                set order [concat [lreplace $order $index $index] [list $moved]]
+            }
+
+            # Segment input: the block's scan output, else a port buffer
+            set scan_out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+            if {$segment} {
+                set block_output [::scan_block_output $scan_out_net]
+                set tail_net     [$block_output getNet]
+                $block_output disconnect
+                set previous [odb::dbNet_create $block "scan_head_$chain"]
+                $block_output connect $previous
             } else {
-                error "scan_stitch: scan_out\[$chain\] is driven by $driver_master"
+                set scan_in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+                set head_net [odb::dbNet_create $block "scan_head_$chain"]
+                ::scan_port_buffer "scan_in_buffer_$chain" $scan_in_net $head_net 1
+                set previous $head_net
             }
-        }
-        if {$previous ne ""} {
-            ::scan_port_buffer "scan_out_buffer_$chain" $scan_out_net $previous 0
-        }
 
-        puts "scan_stitch: chain $chain on $root, [llength $order] flops"
-        incr chain_total
+            foreach inst $order {
+                set scan_input [$inst findITerm SI]
+                if {[$scan_input getNet] ne "NULL"} {
+                    error "scan_stitch: SI of [$inst getName] is already connected"
+                }
+                $scan_input connect $previous
+                set previous [[$inst findITerm QN] getNet]
+                if {$previous eq "NULL"} {
+                    set previous [odb::dbNet_create $block "scan_tail_[$inst getName]"]
+                    [$inst findITerm QN] connect $previous
+                }
+            }
+
+            # Segment output: the loads that the block's scan output had
+            if {$segment} {
+                if {[llength [$tail_net getBTerms]]} {
+                    ::scan_port_buffer "scan_out_buffer_$chain" $tail_net $previous 0
+                } else {
+                    foreach load [$tail_net getITerms] {
+                        $load disconnect
+                        $load connect $previous
+                    }
+                    odb::dbNet_destroy $tail_net
+                }
+                puts "scan_stitch: chain $chain on $root, [dict get $block_flops $chain] flops in blocks and [llength $order] after them"
+                incr chain_total
+                continue
+            }
+
+            # Scan output: the tie cell of the RTL gives way to a port buffer
+            set scan_out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+            foreach iterm [$scan_out_net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set driver [$iterm getInst]
+                set driver_master [[$driver getMaster] getName]
+                if {[string match TIELO* $driver_master]} {
+                    foreach load [$scan_out_net getITerms] {
+                        if {$load ne $iterm} { error "scan_stitch: scan_out\[$chain\] shares its tie with logic" }
+                    }
+                    $iterm disconnect
+                    set alone 1
+                    foreach other [$driver getITerms] {
+                        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set alone 0 }
+                    }
+                    if {$alone} { odb::dbInst_destroy $driver }
+                } elseif {[string match BUF* $driver_master]} {
+                    set buffer_input [$driver findITerm A]
+                    lassign [::scan_driver [$buffer_input getNet]] kind tie
+                    if {$kind ne "pin" || ![string match TIELO* [[[$tie getInst] getMaster] getName]]} {
+                        error "scan_stitch: scan_out\[$chain\] is driven by logic"
+                    }
+                    $buffer_input disconnect
+                    $buffer_input connect $previous
+                    set previous ""
+                } else {
+                    error "scan_stitch: scan_out\[$chain\] is driven by $driver_master"
+                }
+            }
+            if {$previous ne ""} {
+                ::scan_port_buffer "scan_out_buffer_$chain" $scan_out_net $previous 0
+            }
+
+            puts "scan_stitch: chain $chain on $root, [llength $order] flops"
+            incr chain_total
+        }
     }
 }
 

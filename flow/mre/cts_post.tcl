@@ -19,24 +19,100 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Leaves wider than the cluster diameter
+# ----------------------------------------------------------------------------
+# The tree builder left leaves of 16 registers up to 67 um tall, such as the
+# sparse registers at the lane mouths, and their clock slew broke the limit.
+# Such a leaf is cut at its widest gaps between sinks until each part fits
+# the diameter. Every part but the first gets a copy of the leaf buffer,
+# driven from the same net, so that the tree keeps its depth.
+if {![regexp {\-sink_clustering_max_diameter\s+([0-9.]+)} $::env(CTS_ARGS) -> diameter_um]} {
+    error "cts_post: no -sink_clustering_max_diameter in CTS_ARGS"
+}
+set dbu      [$block getDbUnitsPerMicron]
+set diameter [expr {round($diameter_um * $dbu)}]
+
+proc ::mre_split_sinks {sinks diameter} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= $diameter || [llength $sinks] < 2} {
+        return [list $sinks]
+    }
+    set axis   [expr {$height > $width ? 2 : 1}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set cut 1
+    set widest -1
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+        set step [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+        if {$step > $widest} {
+            set widest $step
+            set cut $index
+        }
+    }
+    return [concat [::mre_split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $diameter] \
+                   [::mre_split_sinks [lrange $sorted $cut end] $diameter]]
+}
+
+set split_leaves 0
+set split_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+            continue
+        }
+        if {![regexp {^(SDFH|DFF|ICG)} [[$inst getMaster] getName]]} {
+            set sinks {}
+            break
+        }
+        lassign [$inst getLocation] x y
+        lappend sinks [list $iterm $x $y]
+    }
+    if {$driver eq "" || [llength $sinks] < 2 || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set groups [::mre_split_sinks $sinks $diameter]
+    if {[llength $groups] < 2} continue
+
+    set parent [[$driver findITerm A] getNet]
+    set part 0
+    foreach group $groups {
+        if {$part == 0} {
+            set buffer $driver
+        } else {
+            set buffer [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_part$part"]
+            set leaf   [odb::dbNet_create $block "[$net getName]_part$part"]
+            $leaf setSigType CLOCK
+            [$buffer findITerm A] connect $parent
+            [$buffer findITerm Y] connect $leaf
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $leaf
+            }
+            incr split_buffers
+        }
+        set x [expr {round([::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+        set y [expr {round([::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr part
+    }
+    incr split_leaves
+    puts [format "cts_post: %s cut into %d parts" [$net getName] [llength $groups]]
+}
+puts "cts_post: $split_leaves leaves cut, $split_buffers leaf buffers added"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Lane clock-tree delay from the slow view
 # ----------------------------------------------------------------------------
-set lane_lib ""
-foreach library $::env(SLOW_LIB_FILES) {
-    if {[string match *mre_lane_slow.lib $library]} {
-        set lane_lib $library
-    }
-}
-if {$lane_lib eq ""} {
-    error "cts_post: no slow lane view in SLOW_LIB_FILES"
-}
-set channel [open $lane_lib r]
-set text [read $channel]
-close $channel
-if {![regexp {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
-          $text -> lane_tree]} {
-    error "cts_post: no max_clock_tree_path in $lane_lib"
-}
+source [file join [file dirname [info script]] lane_tree.tcl]
+set lane_tree [::mre_lane_tree]
 
 # ----------------------------------------------------------------------------
 # Mean arrival at the top's core registers

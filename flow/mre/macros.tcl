@@ -56,13 +56,30 @@ set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 set gap    [expr {round(15.0 * $dbu)}]
 set height [[[lindex $table 0] getMaster] getHeight]
 
+# Stacked words stand a whole number of row steps apart, at least one step
+# more than their height. Abutted, the upper word's lowest M4 pin lay 48 nm
+# above the lower word's M4 obstruction, and its wire broke the spacing rule.
+set lowest_pin $height
+foreach mterm [[[lindex $table 0] getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set lowest_pin [expr {min($lowest_pin, [$box yMin])}]
+        }
+    }
+}
+set stack_pitch [expr {(($height + $grid + $grid - 1) / $grid) * $grid}]
+puts [format "macros: replication-table words %.3f um apart, a gap of %.3f um under a pin %.3f um above the edge" \
+    [expr {double($stack_pitch) / $dbu}] [expr {double($stack_pitch - $height) / $dbu}] \
+    [expr {double($lowest_pin) / $dbu}]]
+
 set north_base [expr {(($middle + $gap + $grid - 1) / $grid) * $grid}]
 set south_top  [expr {(($middle - $gap) / $grid) * $grid}]
 set places [list \
     $north_base \
-    [expr {$north_base + $height}] \
+    [expr {$north_base + $stack_pitch}] \
     [expr {$south_top - $height}] \
-    [expr {$south_top - 2 * $height}]]
+    [expr {$south_top - $height - $stack_pitch}]]
 
 foreach inst $table y $places {
     $inst setOrient MY

@@ -5,10 +5,15 @@
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
-# Chains 0 to 7 run through the lanes in the RTL. The top's own flops form
-# chain 8 on clk and chain 9 on pclk.
+# Chains 0 to 7 run through the four lanes in the RTL, and each carries four
+# times the length of that chain in one lane (520 or 521 flops, from the
+# lane's stitch). The top's own clk flops are shared so that chains 0 to 8
+# come out equal. Chains 0 to 7 each take a segment of the northern part
+# behind u_lane3, so that they end next to their scan_out pins, and chain 8
+# keeps the rest. Chain 9 shifts on pclk.
 export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/common/scan_stitch.tcl
-export SCAN_CHAINS           = clk {8} pclk {9}
+export SCAN_CHAINS           = clk {0 1 2 3 4 5 6 7 8} pclk {9}
+export SCAN_BLOCK_FLOPS      = 0 2080 1 2084 2 2080 3 2080 4 2080 5 2084 6 2084 7 2080
 export SCAN_BUFFER           = BUFx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
