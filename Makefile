@@ -49,7 +49,7 @@ LANE_STAMPS  := $(STAMPS)/mre_lane/$(LANE_VARIANT)
 LANE_ORFS     = $(ORFS) DESIGN_CONFIG=$(LANE_CONFIG) FLOW_VARIANT=$(LANE_VARIANT) NUM_CORES=$(LANE_CORES) \
                 VERILOG_FILES="$(abspath $(LANE_RTL))"
 
-LANE_NETLIST_INPUTS := $(LANE_RTL) flow/mre_lane/synth.mk \
+LANE_NETLIST_INPUTS := $(LANE_RTL) flow/mre_lane/synth.mk flow/common/synth.tcl \
                        build/memset/lib/fakeram_256x64.lib build/memset/lib/fakeregfile_128x64.lib
 # Each stage reads its own settings and those of the stages before it
 LANE_FLOORPLAN_INPUTS := $(LANE_RESULTS)/1_synth.odb $(LANE_RESULTS)/1_synth.sdc \

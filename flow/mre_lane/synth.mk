@@ -36,3 +36,6 @@ export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
 export ABC_CLOCK_PERIOD_IN_PS  = 943
 
+# Registers that the RTL leaves unknown until loaded stay registers
+export SYNTH_SCRIPT            = $(ROOT)/flow/common/synth.tcl
+
