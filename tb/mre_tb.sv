@@ -15,6 +15,10 @@ module mre_tb;
   localparam int     APB_TIMEOUT  = 600;
   localparam longint CYCLE_LIMIT  = 200000;
 
+  // SEC-DED words of a segment-list entry
+  localparam int     SEGMENT_WORDS = 6;
+  localparam int     DATA_BITS     = 57;
+
   string  test_name   = "";
   int     seed        = 1;
   real    clk_period  = 0.943;
@@ -1963,6 +1967,42 @@ module mre_tb;
       table_command(table_id, lane, word, index, OP_RAW, codeword);
     endtask
 
+    // Single errors at every data bit of every segment-list word
+    // The corrector decodes each data position with a comparator of its own,
+    // so every position needs an error of its own. Slot 0 carries a VLAN tag
+    // and two carriers, so each corrected bit reaches the header, except the
+    // reserved entry bits 66 to 71 and 328 to 341. In round r, lane l takes
+    // data bit 4r + l of all six words of its slot-0 node, and one packet
+    // copies that node on every lane. Each round's errors replace the last.
+    task sweep_data_bits();
+      logic [383:0] clean [LANES];
+      logic [63:0]  codeword;
+      int           data_bit;
+      for (int lane = 0; lane < LANES; lane++) begin
+        clean[lane] = model.segment_words(lane, node_of[lane][0]);
+      end
+      for (int round = 0; round < (DATA_BITS + LANES - 1) / LANES; round++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          data_bit = LANES * round + lane;
+          if (data_bit < DATA_BITS) begin
+            for (int word = 0; word < SEGMENT_WORDS; word++) begin
+              codeword                                = clean[lane][64 * word +: 64];
+              codeword[model.data_position(data_bit)] = ~codeword[model.data_position(data_bit)];
+              table_command(TABLE_SEGMENT, lane, word, node_of[lane][0], OP_RAW, codeword);
+            end
+          end
+        end
+        send('h0C7, 1 + $urandom_range(300), 0, 0);
+        wait_drained(8000);
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int word = 0; word < SEGMENT_WORDS; word++) begin
+          restore(TABLE_SEGMENT, lane, node_of[lane][0], word, clean[lane][64 * word +: 64]);
+        end
+      end
+      check_counters();
+    endtask
+
     task run_secded();
       int           first [$];
       int           second [$];
@@ -2001,11 +2041,10 @@ module mre_tb;
       end
       check_counters();
 
-      // Segment-list words of the nodes in use, on every lane, then
-      // positions 6 of word 4 (second carrier) and 7 of word 1 (VLAN tag)
-      words  = '{0, 1, 2, 3, 4, 5, 0, 2, 3, 5, 1, 4, 4, 4, 4, 4, 1, 1, 1, 1};
-      first  = '{0, 8, model.data_position(33), 32, 1, 62, 3, 0, 4, 16, 2, 63, 6, 6, 6, 6, 7, 7, 7, 7};
-      second = '{-1, -1, -1, -1, -1, -1, 9, 44, 50, 60, -1, 0, -1, -1, -1, -1, -1, -1, -1, -1};
+      // Segment-list words of the nodes in use, on every lane
+      words  = '{0, 1, 2, 3, 4, 5, 0, 2, 3, 5, 1, 4};
+      first  = '{0, 8, model.data_position(33), 32, 1, 62, 3, 0, 4, 16, 2, 63};
+      second = '{-1, -1, -1, -1, -1, -1, 9, 44, 50, 60, -1, 0};
       for (int i = 0; i < words.size(); i++) begin
         lanes.push_back(i % LANES);
       end
@@ -2019,6 +2058,7 @@ module mre_tb;
         restore(TABLE_SEGMENT, lanes[i], node, words[i], clean[64 * words[i] +: 64]);
       end
       check_counters();
+      sweep_data_bits();
 
       // Dropped packets give back their payload-buffer space
       for (int i = 0; i < 20; i++) begin
