@@ -194,10 +194,16 @@ top-route: top-grt
 # Final database, netlist, parasitics and GDS with the lane's GDS merged
 top-final: top-route lane-final
 	$(STAGE) $(TOP_STAMPS)/final.hash $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_ROUTE_SETTINGS) \
-	    flow/mre/final.mk flow/mre/final_pre.tcl flow/mre/balance.tcl flow/mre/lane_tree.tcl flow/common/eco.tcl flow/mre/eco_ports.tcl \
-	    flow/common/eco_apply.tcl $(LANE_RESULTS)/6_final.gds -- \
+	    flow/mre/final.mk flow/mre/final_pre.tcl flow/mre/balance.tcl flow/mre/balance_flat.tcl constraints/mre.func.sdc \
+	    flow/common/eco.tcl flow/mre/eco_ports.tcl flow/common/eco_apply.tcl \
+	    $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef -- \
 	    bash -c '$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc && \
 	             $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mre/balance.tcl RUN_LOG_NAME_STEM=6_balance && \
+	             BALANCE_TOP_NETLIST=$(TOP_RESULTS)/6_balance.v BALANCE_TOP_SPEF=$(TOP_RESULTS)/6_balance.spef \
+	             BALANCE_LANE_NETLIST=$(LANE_RESULTS)/6_final.v BALANCE_LANE_SPEF=$(LANE_RESULTS)/6_final.spef \
+	             BALANCE_SWAPS=$(TOP_RESULTS)/6_balance_swaps.tcl \
+	                 sta -no_init -exit -threads $(TOP_CORES) flow/mre/balance_flat.tcl \
+	                 > $(WORK)/logs/asap7/mre/$(TOP_VARIANT)/6_balance_flat.log 2>&1 && \
 	             $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
 	             $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mre/eco_ports.tcl RUN_LOG_NAME_STEM=6_eco_ports && \
 	             $(TOP_ORFS) do-6_final.sdc do-6_report do-gds'

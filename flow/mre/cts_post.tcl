@@ -141,7 +141,10 @@ proc ::mre_core_register_arrival {} {
 set core_arrival [::mre_core_register_arrival]
 puts [format "cts_post: core registers at %.1f ps, lane clock tree %.1f ps" $core_arrival $lane_tree]
 
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+# The chain is built of the fastest flavour. Routed, the lanes came out 15 to
+# 30 ps early against these estimates, and each buffer can then go two
+# flavours slower on the routed database, about 10 ps a step.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set count 0
 set lanes {}
 foreach inst [$block getInsts] {
