@@ -115,22 +115,26 @@ source [file join [file dirname [info script]] lane_tree.tcl]
 set lane_tree [::mre_lane_tree]
 
 # ----------------------------------------------------------------------------
-# Mean arrival at the top's core registers
+# Mean arrival at the top registers at the lane boundary
 # ----------------------------------------------------------------------------
-proc ::mre_core_register_arrival {} {
+# Those that exchange data with the lanes. On T6 they were clocked 33 ps
+# after the mean of all core registers.
+proc ::mre_boundary_register_arrival {} {
+    set lanes [get_cells -filter "ref_name == mre_lane" *]
+    set partners [concat \
+        [get_fanin -to [get_pins -of_objects $lanes -filter "direction == input"] -startpoints_only -only_cells] \
+        [get_fanout -from [get_pins -of_objects $lanes -filter "direction == output"] -endpoints_only -only_cells]]
     set sum   0.0
     set count 0
-    foreach pin [get_pins -hierarchical */CLK] {
-        set cell [get_property [get_cells -of_objects $pin] ref_name]
-        if {![string match SDFH* $cell]} continue
-        if {[lsearch -exact [get_name [get_property $pin clocks]] clk] < 0} continue
-        set arrival [get_property $pin arrival_max_rise]
+    foreach cell [lsort -unique $partners] {
+        if {![string match SDFH* [get_property $cell ref_name]]} continue
+        set arrival [get_property [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] arrival_max_rise]
         if {$arrival eq ""} continue
         set sum [expr {$sum + $arrival}]
         incr count
     }
     if {$count == 0} {
-        error "cts_post: no core register has a clock arrival"
+        error "cts_post: no top register at the lane boundary has a clock arrival"
     }
     return [expr {$sum / $count}]
 }
@@ -138,8 +142,8 @@ proc ::mre_core_register_arrival {} {
 # ----------------------------------------------------------------------------
 # Buffer chains in front of the lane clock pins
 # ----------------------------------------------------------------------------
-set core_arrival [::mre_core_register_arrival]
-puts [format "cts_post: core registers at %.1f ps, lane clock tree %.1f ps" $core_arrival $lane_tree]
+set core_arrival [::mre_boundary_register_arrival]
+puts [format "cts_post: boundary registers at %.1f ps, lane clock tree %.1f ps" $core_arrival $lane_tree]
 
 # The chain is built of the fastest flavour. Routed, the lanes came out 15 to
 # 30 ps early against these estimates, and each buffer can then go two
