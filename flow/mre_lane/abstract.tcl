@@ -45,5 +45,47 @@ file mkdir $::env(ABSTRACT_DIR)
 write_timing_model -library_name mre_lane_$corner -cell_name mre_lane $::env(ABSTRACT_DIR)/mre_lane_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/mre_lane.lef
+
+    # Scan chain lengths, which the top needs to balance its own chains.
+    # A chain link may pass hold buffers, beside the flop's own loads.
+    proc ::scan_next {net} {
+        set nets [list $net]
+        for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+            set further {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    if {[[$iterm getMTerm] getName] eq "SI"} {
+                        return $inst
+                    }
+                    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                        lappend further [[$inst findITerm Y] getNet]
+                    }
+                }
+            }
+            set nets $further
+        }
+        return ""
+    }
+    set block  [ord::get_db_block]
+    set counts {}
+    foreach name [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
+        if {![regexp {^scan_in\[(\d+)\]$} $name -> chain]} continue
+        set flops 0
+        set inst [::scan_next [[$block findBTerm $name] getNet]]
+        while {$inst ne "" && $flops <= [llength [$block getInsts]]} {
+            incr flops
+            set inst [::scan_next [[$inst findITerm QN] getNet]]
+        }
+        if {$flops == 0} {
+            error "abstract: chain $chain has no flop"
+        }
+        lappend counts $chain $flops
+    }
+    set channel [open $::env(ABSTRACT_DIR)/mre_lane_scan.txt w]
+    puts $channel $counts
+    close $channel
+    puts "abstract: scan chains $counts"
 }
 puts "abstract: $corner view written"
