@@ -145,10 +145,9 @@ proc ::mre_boundary_register_arrival {} {
 set core_arrival [::mre_boundary_register_arrival]
 puts [format "cts_post: boundary registers at %.1f ps, lane clock tree %.1f ps" $core_arrival $lane_tree]
 
-# The chain is built of the fastest flavour. Routed, the lanes came out 15 to
-# 30 ps early against these estimates, and each buffer can then go two
-# flavours slower on the routed database, about 10 ps a step.
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+# The chain is built in LVT, so that the routed balance can step each buffer
+# one flavour slower or faster.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set count 0
 set lanes {}
 foreach inst [$block getInsts] {
@@ -156,6 +155,22 @@ foreach inst [$block getInsts] {
         lappend lanes [$inst getName]
     }
 }
+proc ::chain_length {iterm} {
+    set buffers {}
+    while 1 {
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "" || ![string match clkbuf_lane_* [$driver getName]]} break
+        lappend buffers $driver
+        set iterm [$driver findITerm A]
+    }
+    return $buffers
+}
+
 foreach lane [lsort $lanes] {
     set iterm [[$block findInst $lane] findITerm clk]
     lassign [$iterm getAvgXY] found x y
@@ -177,9 +192,11 @@ foreach lane [lsort $lanes] {
         estimate_parasitics -placement
         set previous $arrival
         set arrival [get_property [get_pins $lane/clk] arrival_max_rise]
-        set step [expr {$arrival - $previous}]
-        if {$step <= 0} {
-            error "cts_post: a buffer in front of $lane/clk did not delay it"
+        # The first buffer can speed the pin up, since it takes the long
+        # wire's load off the tree. The next ones delay it.
+        set step [expr {max($arrival - $previous, 0.0)}]
+        if {[llength [::chain_length $iterm]] > 8} {
+            error "cts_post: eight buffers in front of $lane/clk left it early"
         }
     }
     puts [format "cts_post: %s clock pin at %.1f ps, registers at %.1f ps" $lane $arrival [expr {$arrival + $lane_tree}]]
