@@ -416,3 +416,8 @@ ci-parts: ci-bench ci-flow check-reset-x check-own-cases check-cases
 
 ci-bench:
 	signoff run signoff/mre.toml --only lock,design,bench,coverage,mutants --out build/signoff/mre.ci
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+include flow/handoff.mk
