@@ -9,223 +9,549 @@ Furling-MRE Integration Notes
 1. Block
 ========
 
-The engine ``mre`` is delivered as one hardened block that contains four
-instances of the lane partition ``mre_lane``. The router chip carries two
-engines, one for each half of its packet slices, and each engine has its own
-ports, resets and APB address range. The block's figures for placement are
+Furling-MRE is a segment-routing multicast replication engine in ASAP7. It
+takes packets on one 256-bit AXI4-Stream ingress port on the west edge and
+sends up to eight copies of each, with new Ethernet, IPv6 and routing headers,
+on four 256-bit egress ports on the east edge. Tables and registers are
+reached over APB on the north edge. The block ``mre`` is delivered hardened,
+with four placed copies (``u_lane0`` to ``u_lane3``) of the hardened lane
+partition ``mre_lane``. The core clock ``clk`` runs at 1.06 GHz (943 ps) and
+the APB clock ``pclk`` at 100 MHz, asynchronous to it. The router chip carries
+two engines, each with its own ports, resets and APB address range.
+
+Every figure in these notes names the run that made it, as listed in the
+Furling-MRE Runs. Figures that rest on the typical-only memory views are
+estimates. The block is not signed off (section 11). Its main figures are
 given in the following table.
 
-===================== ======================================================
-Item                  Value
-===================== ======================================================
-Outline               About 280 x 364 um, fixed at RTL freeze
-Ports                 1,594
-Supplies              ``VDD`` and ``VSS``
-Signal layers         M1 to M7
-Power layers          M8 and M9 mesh
-Memory macros         28 ``fakeram_256x64`` and 16 ``fakeregfile_128x64``,
-                      from the restricted memory set
-===================== ======================================================
-
-The block uses every metal layer of the kit, so chip signals are routed around
-it. Its design, floorplan and clocking are given in the specification.
+====================== ============================================= =========
+Item                   Value                                         Run
+====================== ============================================= =========
+Die                    281.394 x 365.850 um, fixed at RTL freeze     frozen
+Lane die               211.68 x 86.40 um                             frozen
+Placed instances       130,966 (4 x 24,600 + 32,566 of the top),     L5, T6
+                       taps included, fill aside
+Memory macros          28 ``fakeram_256x64``, 16                     frozen
+                       ``fakeregfile_128x64``
+Signal ports           1,594                                         frozen
+Supply pins            ``VDD`` and ``VSS`` on M9                     frozen
+Setup slack, SS        +7.1 ps                                       T6
+Hold slack, FF         +2.5 ps                                       T6
+Power at the workload  113.1 mW, TT (estimate)                       T6
+Sign-off verdict       SIGNOFF OPEN at both levels                   T6, L5
+====================== ============================================= =========
 
 2. Resets
 =========
 
-The engine has two independent resets, ``rst_n`` for the core and ``presetn``
-for the APB side. Both are asynchronous, active low and synchronised inside the
-block, and ``rst_n`` may be of any width. Their effect at the ports is given in
-the interface specification, section 8. The neighbours that share them are
-given in the following table.
+The block has two independent resets and a test-mode input. Both resets are
+asynchronous and active low, and each is synchronised inside the block in its
+own clock domain. What each input does alone is given in the following table,
+after the Furling-MRE Specification, section 8, and the Furling-MRE
+Interface Specification, section 8.
 
-=========== ============================== ==================================
-Reset       Shared with                    Reason
-=========== ============================== ==================================
-``rst_n``   The ingress source and the     A core reset cuts a copy off
-            four egress slices of this     without ``tlast`` and leaves the
-            engine, which must be reset    source inside a packet.
-            with it
-``presetn`` The APB bus that serves the    An APB reset abandons the access
-            engine                         in progress, which software then
-                                           repeats (section 7).
-=========== ============================== ==================================
+============= ================================================================
+Input         Effect alone
+============= ================================================================
+``rst_n``     Core reset of any width, also shorter than a ``clk`` period.
+              Clears every pipeline, queue, credit, counter, staging register,
+              source register and CTRL, in the top and in all four lanes. The
+              top stays in reset for at least 16 ``clk`` cycles after
+              ``rst_n`` rises. A copy in progress is cut off without
+              ``tlast``. The tables and the APB side are kept.
+``presetn``   APB reset. Returns the APB side to idle and abandons an access
+              in progress, which may or may not have taken effect. Traffic,
+              tables and registers are not disturbed.
+``test_mode`` Static. Held at 0 in mode ``func`` and at 1 in mode ``shift``.
+              At 1 it replaces each reset synchroniser's output by its reset
+              pin, so the tester drives ``rst_n`` and ``presetn`` directly.
+============= ================================================================
 
-The ingress source must start again at a packet boundary, because the engine
-takes the next beat that it accepts as a first beat with a valid sideband. An
-egress slice must drop a copy that it holds in part, since the rest will never
-come.
+The ports behave as follows around a reset.
 
-The core reset is synchronised and then distributed through registers, so the
-ports follow ``rst_n`` a few cycles after it falls. The engine leaves reset at
-least 16 cycles after ``rst_n`` rises. ``s_axis_tready`` and every
-``m{k}_axis_tvalid`` then stay low until software sets ``CTRL.enable``. The
-tables are kept through both resets.
+- ``s_axis_tready`` falls as soon as ``rst_n`` falls, without a clock edge,
+  and stays low until CTRL.enable has been set after the reset.
+- Every ``m{k}_axis_tvalid`` is low from the sixth rising ``clk`` edge after
+  ``rst_n`` falls until a packet has been admitted after the reset.
+- After a core reset the first APB access ends with ``pslverr`` high and has
+  no effect. Power-up counts as a core reset. An access started during a core
+  reset waits with ``pready`` low.
+- ``pready`` falls as soon as ``presetn`` falls and stays low until about four
+  ``pclk`` cycles after ``presetn`` rises.
 
-3. Pins
-=======
+The chip must meet the following conditions.
 
-Pins are placed by edge as given in the following table. The lanes are stacked
-with ``u_lane0`` at the north and ``u_lane3`` at the south.
+- The ingress source and the four egress slices of this engine are reset
+  with ``rst_n``. A core reset leaves the source inside a packet, and the
+  engine takes the next beat that it accepts as a first beat with a valid
+  sideband. An egress slice drops a copy that it holds in part.
+- ``presetn`` is shared with the APB bus that serves the engine, so ``psel``
+  is low during an APB reset.
+- ``scan_en`` and ``test_mode`` are driven low in functional operation.
 
-====== ============================================ ======= ==================
-Edge   Group                                        Pins    Place
-====== ============================================ ======= ==================
-West   ``clk``, ``rst_n``                           2       With the ingress
-West   Ingress ``s_axis_*``                         323     Centred between
-                                                            lanes 1 and 2
-East   Egress ``m{k}_axis_*``, k = 0 to 3           4 x 291 Within lane k's
-                                                            span
-North  APB ``pclk``, ``presetn``, ``p*``            83      Over the top
-                                                            column
-North  Test ``scan_en``, ``test_mode``,             22      Over the top
-       ``scan_in``, ``scan_out``                            column
-South  None                                         0
-====== ============================================ ======= ==================
+3. Outline and pins
+===================
 
-West and east pins are on M4 and M6, and north pins on M7. In the first cut the
-lanes span the heights given in the following table, measured from the block's
-south edge, and the ingress pins are centred at 182 um. The top column spans
-the west 47 um, under the north pins. The final figures are set at RTL freeze.
+3.1 Outline
+-----------
 
-=========== ============ ============
-Lane        From (um)    To (um)
-=========== ============ ============
-``u_lane0`` 276.5        363.5
-``u_lane1`` 184.5        271.5
-``u_lane2`` 92.5         179.5
-``u_lane3`` 0.5          87.5
-=========== ============ ============
+The four lanes are stacked along the east side, ``u_lane0`` at the north, with
+a 3 um strip of egress port buffers east of them. The top's own logic and the
+replication-table memories fill a 64.5 um column west of the lanes. The
+placement of the lanes and memories is given in the following table, in um
+from the die's south-west corner.
 
-4. Clocks and port timing
-=========================
+==================================== ============= ================== =======
+Instance                             x             y                  Run
+==================================== ============= ================== =======
+``u_lane0``                          65.610        277.056 to 363.456 frozen
+``u_lane1``                          65.610        185.472 to 271.872 frozen
+``u_lane2``                          65.610        93.888 to 180.288  frozen
+``u_lane3``                          65.610        2.304 to 88.704    frozen
+Replication table, north bank (2)    1.080, ``MY`` 198.720 to 282.720 T6
+Replication table, south bank (2)    1.080, ``MY`` 82.320 to 166.320  T6
+==================================== ============= ================== =======
 
-``clk`` enters on the west edge with the ingress, and ``pclk`` on the north
-edge with the APB group. The two clocks are asynchronous. The block's clock
-tree is balanced so that top and lane registers see the same arrival. The
-top's tree reaches each lane's clock pin early by the lane's measured insertion
-delay. The chip's clock tree treats the block's ``clk`` pin as a sink whose
-insertion delay is the block's latency given in the following table.
+The channels between lanes are 5.18 um wide and hold no cells. The block's
+core is 279.234 x 361.530 um at (1.080, 2.160). It uses M1 to M7 for signals
+and M8 and M9 for its power mesh, and its LEF obstructs every layer from M1
+to M9, so chip wiring is routed around it.
 
-====================================== ================ ================
-Figure                                 SS               FF
-====================================== ================ ================
-Lane insertion delay, pin to registers 304 ps           188 ps
-``clk`` latency, port to registers     to be measured   to be measured
-``clk`` skew at port registers         to be measured   to be measured
-``pclk`` latency, port to registers    to be measured   to be measured
-====================================== ================ ================
+3.2 Pins
+--------
 
-The lane's figures are the mean over its 4,163 registers on the routed lane
-with its extracted parasitics (273 to 349 ps at SS, 162 to 231 ps at FF).
+Every signal pin is placed by the flow within a fixed region of its edge, at
+the position that gives the shortest wire. Positions may therefore move by a
+few um between runs, while the regions stay. The pins are given in the
+following table (positions in um along the edge, from the south or west).
 
-The port budgets, the driver and the load that the block is closed with are
-given in the specification, section 11.1. They count from the mean clock
-arrival at the block's registers. The chip's paths to and from the ports must
-fit in the external delays given there.
+======= ============================== ======= ========== ================ =====
+Edge    Group                          Pins    Layers     Position         Run
+======= ============================== ======= ========== ================ =====
+West    ``s_axis_*``, ``clk``,         325     M4, M6     169.0 to 196.9   T6
+        ``rst_n``
+East    ``m0_axis_*``                  291     M4, M6     279.9 to 360.8   T6
+East    ``m1_axis_*``                  291     M4, M6     188.3 to 269.3   T6
+East    ``m2_axis_*``                  291     M4, M6     96.7 to 177.7    T6
+East    ``m3_axis_*``                  291     M4, M6     5.1 to 86.1      T6
+North   APB, with ``pclk`` and         83      M5, M7     35.3 to 50.8     T6
+        ``presetn``
+North   ``scan_en``, ``test_mode``,    20      M5         61.7 to 63.5     T6
+        ``scan_in``, ``scan_out[7:0]``
+North   ``scan_out[9:8]``              2       M5, M7     17.6 to 21.9     T6
+South   none                           0
+======= ============================== ======= ========== ================ =====
 
-The APB group connects to the chip's APB bridge like any low-power peripheral
-(AMBA System Implementation, section 3.1). Every access crosses to ``clk`` and
-takes at least 40 ``clk`` cycles.
+``clk`` sits at y = 193.6 um and ``rst_n`` beside it (T6). The single-bit
+egress signals (``tvalid``, ``tready``, ``tlast``) of lane k are on M4 near
+its middle, at 321.8, 230.3, 138.7 and 47.1 um for k = 0 to 3 (T6). The
+regions are set in ``flow/mre/pins.tcl`` as given in the following table.
 
-5. Power
+======= ========================================================================
+Edge    Region
+======= ========================================================================
+West    The die's middle plus and minus 14 um, between the two table banks
+East    Lane k's span less 1 um at each end, for ``m{k}_axis_*``
+North   2 um from the west edge to 2 um short of the lanes, over the top column
+======= ========================================================================
+
+4. Clocks
+=========
+
+4.1 Clocks and modes
+--------------------
+
+The block has two clocks and two modes, given in the following table.
+
+========= ======================== ============ ============ ===================
+Clock     Pin                      ``func``     ``shift``    Loads
+========= ======================== ============ ============ ===================
+``clk``   West, y = 193.6 um (T6)  943 ps       10 ns        Top core logic, 4
+                                                             memories, 4 lanes
+``pclk``  North, x = 44.3 um (T6)  10 ns        10 ns        APB side, 89
+                                                             registers
+========= ======================== ============ ============ ===================
+
+In mode ``shift`` both ``scan_en`` and ``test_mode`` are 1. Scan runs in ten
+chains, 0 to 8 on ``clk`` and 9 on ``pclk``, from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 7 pass through the four lanes in series.
+
+The top's tree drives its registers, the four replication-table memories and
+the clock pins of the lanes, and each lane has its own tree. A chain of
+``BUFx12_ASAP7_75t_L`` in front of each lane's clock pin delays it so that the
+lane's registers are clocked with the top's. Each memory has a leaf buffer of
+its own at the register level.
+
+4.2 Measured insertion delay and skew
+-------------------------------------
+
+The chip's tree must reach the block's ``clk`` pin earlier than its own
+registers by the block's insertion delay, because every port budget of
+section 5 counts from the mean arrival at the block's registers. The
+measured figures are given in the following table, in ps, from the
+extracted layout.
+
+================================================ ============== ======= ============== ======
+Figure                                           SS             TT      FF             Run
+================================================ ============== ======= ============== ======
+``clk``, mean arrival at the top's registers     526.9          395.1   320.8          T6
+``clk``, spread over the top's registers         93.2           not run 77.3           T6
+``clk``, port skew (limit 47.2, 5% of a period)  41.3           36.8    34.3           T6
+``clk``, arrival at the lanes' clock pins        235 to 250     not run 144 to 159     T6
+``clk``, mean arrival at lane registers, flat    494.7 to 509.9 not run 316.3 to 331.5 T6, L5
+``clk``, lane pin to lane registers, mean        304.3          228.7   188.0          L5
+``clk``, port skew inside a lane                 29.7           31.3    32.8           L5
+``pclk``, mean arrival at the APB registers      68.7           51.8    42.5           T6
+``pclk``, port skew (limit 500)                  1.4            1.5     1.6            T6
+================================================ ============== ======= ============== ======
+
+The arrivals and port skews are those of the sign-off run, and the spreads
+and the flat figures those of the clock reports (``make clock-report-top``).
+Port skew is the largest distance of a port register's clock from the mean.
+The worst ``clk`` port register is ``u_ingress/sideband[14]`` at 568.1 ps at
+SS (T6). The routed lanes are clocked 17 to 32 ps ahead of the top at SS
+(T6, L5), which is the cause of the flat-timing miss in section 11. The
+clock slew at TT reaches 87.0 ps against 60 ps on 26 pins of the top (T6) and
+43.3 ps in the lane (L5).
+
+5. Port timing and corners
+==========================
+
+5.1 Port budgets
+----------------
+
+Each port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF. Its
+external delay counts from the mean clock arrival at the block's registers
+(section 4.2), with 28 ps of setup and 8 ps of hold uncertainty, and hold at
+the ports is judged with no external delay. Cell delays are derated by 5%
+for OCV, and memory delays by 10%. The budgets of mode ``func`` are given in
+the following table. They stand in ``signoff/mre.limits.toml`` and the
+``func`` constraints.
+
+=================== ======================================= ======== ========== ============
+Interface           Ports                                   Clock    External   Left inside
+=================== ======================================= ======== ========== ============
+Ingress, west       ``s_axis_*``                            ``clk``  425 ps     490 ps
+Egress, east        ``m{k}_axis_*``                         ``clk``  377 ps     538 ps
+APB, north          ``paddr``, ``psel``, ``penable``,       ``pclk`` 5 ns       4,972 ps
+                    ``pwrite``, ``pwdata``, ``prdata``,
+                    ``pready``, ``pslverr``
+Scan chains 0 to 8  ``scan_in[8:0]``, ``scan_out[8:0]``     ``clk``  425 ps     490 ps
+Scan chain 9        ``scan_in[9]``, ``scan_out[9]``         ``pclk`` 5 ns       4,972 ps
+Test enables        ``scan_en``, ``test_mode``              static   held at 0
+Resets              ``rst_n``, ``presetn``                  none     none       943 ps max
+=================== ======================================= ======== ========== ============
+
+The resets are asynchronous and bounded by 943 ps to their synchronisers,
+without a hold check. In mode ``shift`` both clocks run at 10 ns, and every
+port has 5 ns in and out. The crossings between ``clk`` and ``pclk`` are
+bounded by one core period with no hold relation, as the Furling-MRE
+Specification, section 11.3, states.
+The worst slacks at the ports are given in the following table.
+
+=================================================== ============ =====
+Path                                                Slack        Run
+=================================================== ============ =====
+``s_axis_tvalid`` to the ingress data clock gate    +7.1 ps, SS  T6
+``u_lane3/scan_out[1]`` to ``scan_out[1]``          +10.4 ps, SS T6
+``prdata[1]``, output hold                          +51.9 ps, FF T6
+=================================================== ============ =====
+
+5.2 Corners
+-----------
+
+Timing is judged at the kit's three corners, which are given in the
+following table together with their hand-off views (section 9).
+
+======= ================ ============================== ===================
+Corner  Supply, temp.    Use                            Liberty view
+======= ================ ============================== ===================
+SS      0.63 V, 100 C    Setup and hold                 ``mre_slow.lib``
+TT      0.70 V, 25 C     Power, clock slew, IR drop     ``mre_typical.lib``
+FF      0.77 V, 0 C      Hold                           ``mre_fast.lib``
+======= ================ ============================== ===================
+
+The memories have one typical view (0.70 V, 25 C) only, which serves every
+corner with the 10% derate. Every path into or out of a memory, and every
+timing-model arc that passes one, is therefore an estimate. The kit has one
+extraction rule set, which serves all three corners.
+
+6. Power grid
+=============
+
+The block is fed on its M9 straps, which are its supply pins. The top's grid
+is given in the following table (widths and pitches in um, the pitch from
+one ``VDD`` and ``VSS`` pair to the next).
+
+===== ============ ======= ======= =================================================
+Layer Direction    Width   Pitch   Placement
+===== ============ ======= ======= =================================================
+M1    along rows   0.018   0.54    Rails on the cell rows
+M2    along rows   0.018   0.54    Rails on the cell rows
+M5    vertical     0.12    5.4     Top column and strip, 0.54 um clear of the lanes
+M6    horizontal   0.288   5.4     Top column and strip, 0.54 um clear of the lanes
+M7    vertical     0.544   5.4     Whole die, one pair on the lanes' centre line,
+                                   joined to the lanes' M6 supply pins
+M8    horizontal   2.0     12.5    Whole die
+M9    vertical     2.0     12.5    Whole die, 22 straps a rail, supply pins
+===== ============ ======= ======= =================================================
+
+Each lane has M1 and M2 rails and M5 and M6 straps at 5.4 um, and its supply
+pins are 16 horizontal M6 straps a rail. The memories take their supply from
+M4 bars under the M5 straps.
+
+The static IR-drop limit of 3% per rail is shared between the levels, since
+their drops add. The top's analysis draws each lane's current at the middle of
+its M6 supply pins, and the lane's analysis holds those pins ideal, so the two
+drops add up to the drop from the bumps to the worst cell. The measured drops
+are estimates, since the memories count at their power budgets. They are
+given in the following table, as a share of 0.70 V.
+
+====== ============ ======================================= ======================================= ======
+Level  Limit        ``VSS``                                 ``VDD``                                 Run
+====== ============ ======================================= ======================================= ======
+Top    2% (14 mV)   1.68% (11.7 mV), in ``u_lane3``         1.66% (11.6 mV), in ``u_lane0``         T6
+Lane   1% (7 mV)    1.02% (7.1 mV), at ``clkbuf_memory_1``  0.99% (6.9 mV), at ``clkbuf_memory_1``  L5
+Block  3% (21 mV)   2.70% (18.8 mV)                         2.65% (18.5 mV)                         T6, L5
+====== ============ ======================================= ======================================= ======
+
+The chip grid must provide the following.
+
+- Bumps, or the chip's own grid, on the block's M9 straps 50 um apart on
+  each rail, as in the sign-off analysis. ``VDD`` is fed at
+  x = 9.28 + 50k um (k = 0 to 5) and ``VSS`` at x = 31.08 + 50k um
+  (k = 0 to 4), at y = 25 + 50j um for ``VDD`` and y = 50 + 50j um for
+  ``VSS`` (j = 0 to 6), each bump over 16 um of its strap. The positions stand
+  in ``signoff/mre.toml`` under ``[power]``.
+- A supply whose drop up to those points lies outside the block's 3%. The
+  package and the bumps are not part of the block's budget.
+- About 113 mW at the workload (section 7), which is 160 mA at 0.70 V
+  (estimate, T6).
+
+A chip grid that feeds the straps at other points must repeat the top's
+static drop analysis with its own points.
+
+7. Power
 ========
 
-The block's M8 and M9 mesh is fed from bumps 50 um apart on each rail, and the
-chip's bump map must provide them over the whole outline. The block's 3%
-static IR-drop limit counts from those bumps, with 1.0% inside a lane and 2.0%
-at the top. The drop of the package and bumps is outside it.
+Power is measured at TT in mode ``func`` with the activity of the testbench
+run ``test=workload`` (eight-branch 256-byte packets, one every 24 cycles,
+16,334 ns). The activity comes from a simulation without cell delays, so
+glitch power is left out. The memories have no true power in the kit's
+views, and each counts at its budget from the requirements (1.5 mW for
+``fakeram_256x64``, 2.5 mW for ``fakeregfile_128x64``). Every figure is
+therefore an estimate. The figures are given in the following table.
 
-The macros are counted at the budgets of the requirements, as estimates, since
-the kit's memory views have no true power. They are given in the following
-table.
+=========================================================== ============ =======
+Part                                                        Power        Run
+=========================================================== ============ =======
+Lane logic (internal 3.85 mW, switching 1.88 mW)            5.60 mW      L5
+Lane memories at their budgets (6 x 1.5 mW and 4 x 2.5 mW)  19.15 mW     L5
+Lane                                                        24.75 mW     L5
+Top logic (internal 5.39 mW, switching 2.64 mW)             8.07 mW      T6
+Top memories at their budgets (4 x 1.5 mW)                  6.00 mW      T6
+Four lanes                                                  99.01 mW     L5
+Block                                                       113.08 mW    T6
+=========================================================== ============ =======
 
-======================== ======= ============== ============
-Macro                    Count   Budget each    Total
-======================== ======= ============== ============
-``fakeram_256x64``       28      1.5 mW         42 mW
-``fakeregfile_128x64``   16      2.5 mW         40 mW
-Macros                   44                     82 mW
-Logic                                           to be measured
-======================== ======= ============== ============
+Leakage is 0.04 mW at the top and 0.02 mW in each lane (T6, L5). The clock
+network takes 3.41 mW at the top and 2.00 mW in each lane (T6, L5).
 
-The power of the logic comes from the workload run at the core clock and is
-an estimate for the same reason.
+8. Restricted memory set
+========================
 
-6. Hand-off views
+The restricted memory set is the supplier's deliverable for the memory
+release, which withdraws the 256x128 single-port macro ``fakeram_256x128``.
+``make memset`` builds it with ``scripts/memset.tcl`` from the installed kit
+at ``$FLOW_HOME/platforms/asap7`` into ``build/memset``, and every level is
+closed on it. Its contents are given in the following table.
+
+============= ======================================= ================================
+Part          Taken from the kit                      Change
+============= ======================================= ================================
+LEF           ``lef/fakeram*.lef``,                   Copied unchanged
+              ``lef/fakeregfile*.lef``
+Liberty       ``lib/NLDM/fakeram*.lib``,              Timing kept. Every
+              ``lib/NLDM/fakeregfile*.lib``           ``internal_power`` group removed
+                                                      and ``cell_leakage_power`` set
+                                                      to 0.
+Withdrawn     ``fakeram_256x128.lef`` and             Left out
+              ``fakeram_256x128.lib``
+Verilog       none                                    The kit's behavioural models,
+                                                      ``fakeram_256x128.v`` among
+                                                      them, are not taken
+============= ======================================= ================================
+
+The set holds 17 macros, a LEF and a Liberty view of each, 34 views in all.
+The block uses two of them, ``fakeram_256x64`` and ``fakeregfile_128x64``, and
+simulates them with the project's own models in ``models/``, written from
+their LEF pins.
+
+The power tables are removed because they are placeholders. The kit counts
+1.345 pJ at each clock edge, which is 2.85 mW a clock pin at 1.06 GHz, and
+0.129 mW of leakage, for every macro alike. Sign-off adds each macro's budget
+to its Liberty power, so with the placeholders kept a lane's memories would
+count 41.2 mW on top of their 19 mW of budgets. Without them each memory
+counts exactly at its budget. ``fakeram_256x64`` loses 6 power tables and
+keeps its 9 timing groups, and ``fakeregfile_128x64`` loses 9 and keeps 13.
+
+The script stops with an error when the kit holds no memory views, when a
+view that the block needs is missing, when a Liberty view would lose or gain
+a timing group, keep a power table or leakage, or come out with unbalanced
+braces, and when a withdrawn view is found in the output. It deletes
+``build/memset`` and writes it afresh, and ``make memset`` reruns it whenever
+the script or a memory view of the kit changes.
+
+Every netlist at every level is checked for the withdrawn macro by
+``scripts/check_withdrawn.tcl``, which fails on any instance of
+``fakeram_256x128`` and on a file that cannot be read or holds no module.
+``make check-withdrawn`` runs it on the synthesised netlists of both levels
+in CI. ``make check-withdrawn-final`` adds the final netlists of both levels
+and is part of ``make signoff``. It is seen to fail on
+``tests/cases/withdrawn_macro.v`` (``make check-cases``). On the synthesised
+and final netlists of L5 and T6 it passes on all four.
+
+9. Hand-off views
 =================
 
-``make views`` builds the hand-off views into ``build/views`` from the signed-off
-databases. They are given in the following table.
+9.1 Views
+---------
 
-======== ======================================== =============================
-View     Files                                    Content
-======== ======================================== =============================
-GDS      ``mre.gds``                              Layout of the top with the
-                                                  lane layout merged
-LEF      ``mre.lef``                              Outline, pins and
-                                                  obstructions
-Liberty  ``mre_ss.lib``, ``mre_tt.lib``,          Timing model at each corner
-         ``mre_ff.lib``
-Netlist  ``mre.v``, ``mre_lane.v``                Final netlists with scan
-SPEF     ``mre.spef``, ``mre_lane.spef``          Parasitics of each level,
-                                                  one set for every corner
-SDC      ``mre_func.sdc``, ``mre_shift.sdc``      Constraints of each mode
-======== ======================================== =============================
+``make handoff`` (``flow/handoff.mk``) writes the hand-off views of both
+levels afresh from their final databases into ``build/handoff``, first the
+lane's and then the top's, and checks and lists them in a manifest. By
+default it first brings both final databases up to date. Given
+``-o lane-final -o top-final`` it takes them as they stand. ``HANDOFF_RUN``
+names the run in the manifest. The views of each level are given in the
+following table, with ``mre`` for the top and ``mre_lane`` for the lane.
 
-The kit ships its memory macros as abstracts only, so the GDS holds them as
-empty cells under their LEF names. The chip uses the restricted memory set for
-their LEF and Liberty views and the project's model of ``fakeregfile_128x64``.
-No view names ``fakeram_256x128``.
+================================== ===========================================================
+File                               Content
+================================== ===========================================================
+``mre.gds``                        The flow's final stream, with the lane's layout merged and
+                                   placed four times
+``mre.lef``                        Abstract: outline, signal pins, ``VDD`` and ``VSS`` on M9,
+                                   obstructions on every layer used
+``mre_slow.lib``,                  Timing model at SS, TT and FF from the extracted layout,
+``mre_typical.lib``,               with propagated clocks and the clock insertion as min and
+``mre_fast.lib``                   max clock-tree paths on ``clk``
+``mre.v``                          Netlist without physical-only cells (fill, taps, decaps,
+                                   end caps). Tie cells stay.
+``mre_physical.v``                 Netlist with every cell and its supply pins
+``mre.spef``                       Parasitics of the level, from the kit's one extraction rule
+                                   set, which serves SS, TT and FF
+``mre.func.sdc``,                  The project's constraints of each mode as read on the final
+``mre.shift.sdc``                  layout
+``manifest.txt``                   Run, commit, source databases with their checksums, every
+                                   view with its size and checksum, status and notes
+================================== ===========================================================
 
 Each Liberty view is written in a session with its corner alone, from the
-``func`` SDC without a driving cell on ``clk``. The timing-model writer
-otherwise counts the clock port's driver into every arc, and a session with
-several corners gives every view the slow clock-to-output. For flat timing of
-the chip, a lane's netlist and SPEF are read once for each of ``u_lane0`` to
-``u_lane3``, with the instance as the path.
+``func`` constraints without their driving cell, because the model writer
+would otherwise count the clock port's driver into every arc. The top's model
+times the lanes with the lane views of the same hand-off. The manifest fails
+on a missing or empty view, on a view without its closing lines, on a GDS
+whose extent differs from the LEF, on a stream older than its database, and
+on a lane cell in the top's GDS whose shapes differ from the lane's own
+stream. ``make check-handoff-case`` shows the target failing on an empty
+database, and the manifest failing on an empty, a missing and a truncated
+view and on a lane cell without shapes. On the final databases of T6 and
+L5 the target wrote 20 views, and the manifest found no fault.
 
-7. Bring-up by software
-=======================
+9.2 Reading the views
+---------------------
 
-The block leaves reset with ``CTRL.enable`` at 0 and its tables unknown.
-Software brings it up with the sequence given in the following table.
-Registers and fields are those of the interface specification, section 7.
+The chip reads the views as follows.
 
-===== ======================================================================
+- Floorplan and routing take ``mre.lef`` and, at stream-out, ``mre.gds``.
+  The kit ships the memories as abstracts only, so the GDS holds them as
+  empty cells under their LEF names, and their LEF comes from the restricted
+  memory set.
+- Timing at the chip level takes the Liberty view of the corner. The memory
+  paths inside it are estimates (section 5.2).
+- Flat timing takes ``mre.v`` and ``mre.spef``, and ``mre_lane.v`` once with
+  ``mre_lane.spef`` read for each of ``u_lane0`` to ``u_lane3``, with the
+  instance as the path. The memories take the Liberty views of the
+  restricted set, and the constraints are ``mre.func.sdc`` and
+  ``mre.shift.sdc``.
+- Gate-level simulation takes ``mre.v``, ``mre_lane.v``, the kit's cell
+  models and the two memory models in ``models/``.
+- Physical verification takes ``mre_physical.v``.
+
+No view names ``fakeram_256x128``.
+
+10. Bring-up by software
+========================
+
+The block leaves reset with CTRL.enable at 0 and its tables unknown, since no
+reset clears them. Software brings it up with the steps given in the
+following table. Registers are those of the Furling-MRE Interface
+Specification, section 7.
+
+===== =========================================================================
 Step  Action
-===== ======================================================================
-1     Release ``presetn`` and ``rst_n``. An access started while the core is
-      in reset waits with ``pready`` low.
-2     Read ID. The first access after a core reset is refused and ends with
-      ``pslverr`` high.
+===== =========================================================================
+1     Release ``presetn`` and ``rst_n``.
+2     Read ID. After a core reset this first access ends with ``pslverr``.
 3     Read ID again and expect 0x4D52_4501.
-4     Write every segment-list entry that a used branch names, in its lane.
-      For each of words 0 to 5, write TA_ADDR with table 1, the lane, the
-      node as index and the word, then TA_WDATA0 and TA_WDATA1, then TA_CMD
-      with 0 (stage). Then write TA_CMD with 1 (commit).
+4     Write every segment-list entry that a used branch names. Stage words 0
+      to 5 with table 1, the lane and the node, then commit.
 5     Write every replication entry that the ingress source can name. Stage
       words 0 and 1 with table 0 and the index, then commit.
-6     Write the source registers. Stage words 0 to 3 with table 2, all 64
-      bits of each, then commit. The commit reaches all four lanes at once.
+6     Write the source registers. Stage words 0 to 3 with table 2, then
+      commit. The commit reaches all four lanes at once.
 7     Write CTRL with bit 0 set.
-===== ======================================================================
+===== =========================================================================
 
-TA_ADDR is index + 512 x word + 4,096 x lane + 65,536 x table. Word w of a
-table entry carries entry bits 57w + 56 to 57w in TA_WDATA bits 56:0, with
-bits 63:32 in TA_WDATA1. Every word of an entry is staged before its commit,
-because the staging registers are cleared by a core reset and may hold the
-words of another entry. A TA_CMD write ends only when the table operation has
-finished, so no status needs polling. An entry can be read back with TA_CMD 3
-(read) through TA_RDATA0, TA_RDATA1 and TA_RSTAT.
+Every word of an entry is staged before its commit, because the staging
+registers keep the words of the previous entry and a core reset clears them.
+An entry that software has not written reads as unknown data, so
+replication entries that no packet should use are best written with no valid
+branch. A stray packet is then dropped and counted in PKT_DROP. After a
+later core reset software repeats steps 2, 3, 6 and 7, since the tables are
+kept and the source registers are cleared.
 
-An entry that software has not written reads as unknown data. Writing every
-replication entry that no packet should use with no valid branch (all data
-bits 0, which encode to a valid codeword) makes a stray packet dropped and
-counted in PKT_DROP instead of copied to unknown nodes.
+11. Open items
+==============
 
-A later core reset keeps the tables but clears the source registers, the
-counters and CTRL. Software then repeats steps 2, 3, 6 and 7. An APB reset
-alone clears nothing but the access in progress, which may or may not have been
-carried out. Every write of the register map gives the same state when it is
-repeated, so software repeats that access.
+The block is not signed off. The lane's whole sign-off run (L5) and the top's
+(T6) both end SIGNOFF OPEN, and ``make signoff`` has not yet been run whole
+from a clean checkout. The open items are given in the following table.
+
+================================ ============================================================= =====
+Item                             Figure and cause                                              Run
+================================ ============================================================= =====
+Lane RTL comparison              987 of 4,128 registers unmatched to the RTL, and the four     L5
+                                 ``ren_in`` pins of the payload buffer. Equivalence with the
+                                 synthesised netlist and gate-level simulation pass. The
+                                 unmatched registers start at module outputs that the RTL
+                                 reading names by the parent's net.
+Lane IR drop                     ``VSS`` 1.02% (7.1 mV) against 1%, at the memory leaf         L5
+                                 buffers near the north edge
+Top clock slew                   87.0 ps against 60 ps at TT on 26 pins. One leaf buffer       T6
+                                 drives 16 lane-mouth registers spread over 67 um.
+Top routing                      Two M4 spacing violations at the ``rd_out[0]`` pins of the    T6
+                                 upper replication-table memory of each stacked pair, which
+                                 lie 48 nm above the lower memory. The fix is a 2.16 um gap
+                                 between them.
+Top sign-off levels              Open while the lane's run is open                             T6
+Flat timing                      Setup -8.0 ps on paths out of the lanes and hold -3.2 ps at   T6, L5
+                                 SS, hold -0.1 ps at FF, because the routed top clocks its
+                                 registers 17 to 32 ps after the lanes'
+Scan chain length                Chain 8 holds all 4,461 of the top's own core flops, twice    T6
+                                 the length of the chains through the lanes, so it sets the
+                                 shift time
+Lane mutants                     Five survive (27 of 30 and 18 of 20 caught, above the limits  L5
+                                 of 26 and 14). Two of them in the segment-list corrector
+                                 survive the planted errors for a cause not yet found.
+DRC coverage                     The deck judged 215 of the top's 1,073 windows and 40 of the  T6, L5
+                                 lane's 198, with no violation
+Antennas                         Not checked, because the kit has no antenna rules             T6, L5
+Memory views                     Typical only, without true power. Memory timing, power and    all
+                                 IR drop are estimates.
+================================ ============================================================= =====
+
+The top's next run, T7, is built with a 2.16 um gap between the stacked
+memories, clock leaves split to the cluster diameter, scan chains of equal
+length and a balance of the routed clock. The figures of T7 and of the lane's
+next run, L6, will replace those of T6 and L5 in these notes.
