@@ -86,6 +86,15 @@ names  = ["test_mode"]
 reason = "the lane keeps the test_mode port of its port list (Furling-MRE Interface Specification, section 9) but has no load for it, because its reset arrives synchronised from the top, which bypasses its own synchronisers in test mode, and its clock gates take the test enable from scan_en"
 
 # ============================================================================
+# Lane bench
+# ============================================================================
+# Drives the lane's own ports, including inputs that the top never sends
+[[extra_bench]]
+top      = "mre_lane_tb"
+files    = ["model/mre_model.sv", "tb/mre_lane_tb.sv"]
+plusargs = ["+test=lane_copies", "+test=lane_backpressure +seed=2", "+test=lane_tables", "+test=lane_meeting", "+test=lane_reset"]
+
+# ============================================================================
 # Coverage
 # ============================================================================
 [[coverage.exclude]]
