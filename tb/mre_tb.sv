@@ -277,6 +277,7 @@ module mre_tb;
 
   // Latency
   bit     measure_latency = 1'b0;
+  bit     print_latency   = 1'b0;
   int     latency_max     = 0;
   int     latency_count   = 0;
 
@@ -603,6 +604,14 @@ module mre_tb;
     if (found == 0) begin
       error($sformatf("lane %0d packet %0d: no table version gives this copy", lane, lane_slot[lane].packet));
       lane_failed[lane] = 1'b1;
+    end
+
+    // One line for each first copy
+    // No table is written while the latency run sends, so candidate 0 is the
+    // only header of the copy.
+    if (print_latency && measure_latency && lane_slot[lane].ordinal == 0) begin
+      $display("LATENCY lane=%0d header_bytes=%0d cycles=%0d model=%0d packet=%0d", lane,
+               found > 0 ? candidate_length[lane][0] : 0, latency, FIRST_COPY_LATENCY, lane_slot[lane].packet);
     end
   endtask
 
@@ -1666,6 +1675,7 @@ module mre_tb;
       enable_engine();
 
       measure_latency = 1'b1;
+      print_latency   = 1'b1;
       expected        = 0;
       for (int i = 0; i < indices.size(); i++) begin
         lengths = '{1, 1 + $urandom_range(400)};
@@ -1679,6 +1689,7 @@ module mre_tb;
         end
       end
       measure_latency = 1'b0;
+      print_latency   = 1'b0;
       check_counters();
 
       if (latency_count != expected) begin
