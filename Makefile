@@ -172,7 +172,8 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(STAGE) $(TOP_STAMPS)/place.hash $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
 	    flow/mre/synth.mk flow/mre/floorplan.mk flow/mre/place.mk flow/mre/pins.tcl \
-	    flow/common/scan_stitch.tcl flow/common/supplies.tcl $(LANE_RESULTS)/mre_lane_slow.lib $(LANE_RESULTS)/mre_lane_fast.lib -- \
+	    flow/common/scan_stitch.tcl flow/common/supplies.tcl $(LANE_RESULTS)/mre_lane_slow.lib $(LANE_RESULTS)/mre_lane_fast.lib \
+	    $(LANE_RESULTS)/mre_lane_scan.txt -- \
 	    $(TOP_ORFS) do-place
 
 TOP_ROUTE_SETTINGS := flow/mre/synth.mk flow/mre/floorplan.mk flow/mre/place.mk flow/mre/cts.mk flow/mre/route.mk

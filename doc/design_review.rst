@@ -107,15 +107,17 @@ pass and S1 to S5 from the second.
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
 
 The testbench runs, the floorplan checks in CI and the early constraint runs
-named above have been run on the current design. Flat timing (R6, S2), the
-top's electrical check (R7), the power and ir checks (R9) and the crossings
-check (S2) need the routed levels and have not been run yet. S2 cannot be
-shown in RTL simulation, because the fault needs a reset edge inside a setup
-window. Until those checks run, S2 rests on the structure of the reset
-generation. Apart from the synchroniser stages, the synchroniser's output
-reaches only the gates that hold ``s_axis_tready``, ``pready`` and the
-ingress acceptance low, and no register that writes a table or starts an APB
-request takes it.
+named above are run on every change. The routed levels have since been judged
+by the flat timing, electrical, power, ir and crossings checks named above.
+The flat timing run includes the reset fan-out of S2: every path from the
+registered core reset, the top's ``core_rst_n``, the APB reset and each lane's
+reset registers to the synchronous-reset registers, across the lane boundary,
+at SS and FF. On T6 with L5 its worst setup slack is 139.3 ps and its worst
+hold slack 17.2 ps. Besides the gates that hold ``s_axis_tready``, ``pready``
+and the ingress acceptance low, the last synchroniser stage of the core reset
+reaches five ingress registers and one clock-gate enable through the ingress
+run gating. These paths meet timing with the rest, and no register that
+writes a table or starts an APB request takes the synchroniser's output.
 
 Two faults were found later by the testbench and fixed in the RTL. Both came
 from the delay between a reset pin falling and the registered reset reaching
@@ -124,3 +126,45 @@ then lost, and after a short ``presetn`` pulse an abandoned access answered
 the master's next access with its stale data. ``s_axis_tready`` and
 ``pready`` are now held low from the moment the reset pin falls (testbench
 runs test=core_reset and test=apb_reset).
+
+Implementation changes
+======================
+
+Changes to the floorplan, the scan structure and the clock structure made
+during closure were worked through in the same way, with concrete cases
+against the requirements and a description of each change. They are given in
+the following table.
+
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
+| ID   | Change and failing case                        | Severity | Fix and finding                                | Covered by                   |
++======+================================================+==========+================================================+==============================+
+| I1   | Scan chain 8 held all 4,461 of the top's own   | Medium   | The top's own ``clk`` flops are shared out:    | Scan shift simulation of the |
+|      | ``clk`` flops, twice the length of the chains  |          | chains 0 to 7 take a segment of 262 or 266     | routed netlists, with chain  |
+|      | through the lanes. A segment spliced behind    |          | behind ``u_lane3``, chain 8 keeps 2,345. When  | lengths and a 1.1 x mean     |
+|      | ``u_lane3`` hands the last flop the buffers of |          | splicing, the buffers of the old path are      | check; top ``slack``         |
+|      | the old path to the port, which lie along the  |          | removed and a new port buffer is placed.       | (``scan_out`` budgets)       |
+|      | route from the south of the die.               |          |                                                |                              |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
+| I2   | The replication-table macros of a stacked pair | Low      | The stacked macros stand 45.36 um apart (a gap | Top ``routing`` and ``drc``  |
+|      | abutted, and the wire to the upper macro's     |          | of 3.36 um). The 3.0 um row halo leaves no     | checks                       |
+|      | ``rd_out[0]``, 48 nm above its edge, broke the |          | rows in the gap, and the pins stay on M4       |                              |
+|      | M4 spacing to the lower macro's obstruction.   |          | tracks.                                        |                              |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
+| I3   | A memory clock leaf buffer at the memory's pin | Medium   | The buffer is placed across the nearest M5     | Lane ``ir`` check            |
+|      | sat at the far end of a 6 um channel row from  |          | supply pair over rows, then legalised. Its     |                              |
+|      | the M5 strap, where the lane's VSS drop        |          | clock wire grows by a few um.                  |                              |
+|      | reached 1.02% against its 1% share.            |          |                                                |                              |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
+| I4   | The lane clock pins were balanced on placement | High     | The pins are balanced against the registers    | Flat timing at SS and FF in  |
+|      | estimates against the mean of all top          |          | that exchange data with the lanes, and after   | both modes                   |
+|      | registers. Routed, the lanes' registers were   |          | routing a scripted stage steps the flavour of  |                              |
+|      | 14 to 30 ps early against the boundary         |          | each lane's clock buffers in flat timing. A    |                              |
+|      | registers, and flat hold missed by 3.2 ps.     |          | step moves less at FF than at SS, so the flat  |                              |
+|      |                                                |          | run at FF is the judge of hold.                |                              |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
+| I5   | Leaves of 16 registers spread up to 67 um      | Medium   | A clock net whose sinks span more than the     | Top ``clocks`` check (slew)  |
+|      | broke the 60 ps clock slew limit at TT.        |          | 25 um cluster diameter is cut at its widest    |                              |
+|      |                                                |          | gaps, each part driven by a copy of the leaf   |                              |
+|      |                                                |          | buffer at its centroid, the original moved to  |                              |
+|      |                                                |          | its own part.                                  |                              |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------+

@@ -132,7 +132,7 @@ dict for {inst_name pin_names} $memories {
     $buffer setLocation $left [expr {int($y)}]
     $buffer setPlacementStatus PLACED
     puts [format "cts_post: clkbuf_memory_%d for %s at x %.3f, pin at x %.3f" $count $inst_name \
-        [expr {double($left) / [$block getDbUnitsPerMicron]}] [expr {$x / [$block getDbUnitsPerMicron]}]]
+        [expr {double($left) / [$block getDbUnitsPerMicron]}] [expr {double($x) / [$block getDbUnitsPerMicron]}]]
     incr count
 }
 puts "cts_post: $count memory leaf buffers on the register tree"

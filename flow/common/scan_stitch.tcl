@@ -79,18 +79,21 @@ proc ::scan_port_buffer {name port_net logic_net input} {
 }
 set ::scan_buffer_master $buffer_master
 
-# Block scan output ahead of a port net, back through buffers
+# Block scan output ahead of a port net, back through buffers, and the
+# buffers passed on the way
 proc ::scan_block_output {net} {
+    set buffers {}
     for {set depth 0} {$depth < 16} {incr depth} {
         lassign [::scan_driver $net] kind driver
         if {$kind ne "pin"} {
             return -code error "scan_stitch: [$net getName] has no driving cell"
         }
         set master [[$driver getInst] getMaster]
-        if {[$master isBlock]} { return $driver }
+        if {[$master isBlock]} { return [list $driver $buffers] }
         if {![regexp {^(BUF|HB)} [$master getName]]} {
             return -code error "scan_stitch: [$net getName] comes from [$master getName], not a block"
         }
+        lappend buffers [$driver getInst]
         set net [[[$driver getInst] findITerm A] getNet]
     }
     return -code error "scan_stitch: no block ahead of [$net getName]"
@@ -246,6 +249,11 @@ dict for {root chains} $::env(SCAN_CHAINS) {
             set order   [lmap member [concat $outward $inward] {lindex $member 0}]
             set segment [expr {$chain in $through}]
 
+            # A segment comes in from the block and walks once towards the pins
+            if {$segment} {
+                set order [lmap member [lsort -integer $inward_sort -index [expr {$along + 1}] $band] {lindex $member 0}]
+            }
+
             # Move a synchroniser first stage away from the chain end
             if {[dict exists $first_stages [[lindex $order end] getName]]} {
                 for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
@@ -259,9 +267,19 @@ dict for {root chains} $::env(SCAN_CHAINS) {
             # Segment input: the block's scan output, else a port buffer
             set scan_out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
             if {$segment} {
-                set block_output [::scan_block_output $scan_out_net]
-                set tail_net     [$block_output getNet]
+                # The buffers of the old path to the port go, since they
+                # lie along the route from the block
+                lassign [::scan_block_output $scan_out_net] block_output old_buffers
+                set old_nets [list [$block_output getNet]]
+                foreach buffer $old_buffers {
+                    set output [[$buffer findITerm Y] getNet]
+                    if {$output ne $scan_out_net} { lappend old_nets $output }
+                    odb::dbInst_destroy $buffer
+                }
                 $block_output disconnect
+                foreach net [lsort -unique $old_nets] {
+                    if {$net ne $scan_out_net} { odb::dbNet_destroy $net }
+                }
                 set previous [odb::dbNet_create $block "scan_head_$chain"]
                 $block_output connect $previous
             } else {
@@ -284,18 +302,10 @@ dict for {root chains} $::env(SCAN_CHAINS) {
                 }
             }
 
-            # Segment output: the loads that the block's scan output had
+            # Segment output through a new port buffer
             if {$segment} {
-                if {[llength [$tail_net getBTerms]]} {
-                    ::scan_port_buffer "scan_out_buffer_$chain" $tail_net $previous 0
-                } else {
-                    foreach load [$tail_net getITerms] {
-                        $load disconnect
-                        $load connect $previous
-                    }
-                    odb::dbNet_destroy $tail_net
-                }
-                puts "scan_stitch: chain $chain on $root, [dict get $block_flops $chain] flops in blocks and [llength $order] after them"
+                ::scan_port_buffer "scan_out_buffer_$chain" $scan_out_net $previous 0
+                puts "scan_stitch: chain $chain on $root, [dict get $block_flops $chain] flops in blocks and [llength $order] after them, [llength $old_buffers] old port buffers removed"
                 incr chain_total
                 continue
             }

@@ -6,14 +6,15 @@
 # Scan chains
 # ----------------------------------------------------------------------------
 # Chains 0 to 7 run through the four lanes in the RTL, and each carries four
-# times the length of that chain in one lane (520 or 521 flops, from the
-# lane's stitch). The top's own clk flops are shared so that chains 0 to 8
-# come out equal. Chains 0 to 7 each take a segment of the northern part
-# behind u_lane3, so that they end next to their scan_out pins, and chain 8
-# keeps the rest. Chain 9 shifts on pclk.
+# times the length of that chain in one lane, as the lane's views give it.
+# The top's own clk flops are shared so that chains 0 to 8 come out equal.
+# Chains 0 to 7 each take a segment of the northern part behind u_lane3, so
+# that they end next to their scan_out pins, and chain 8 keeps the rest.
+# Chain 9 shifts on pclk.
+LANE_CHAINS := $(if $(wildcard $(LANE)/mre_lane_scan.txt),$(shell cat $(LANE)/mre_lane_scan.txt))
 export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/common/scan_stitch.tcl
 export SCAN_CHAINS           = clk {0 1 2 3 4 5 6 7 8} pclk {9}
-export SCAN_BLOCK_FLOPS      = 0 2080 1 2084 2 2080 3 2080 4 2080 5 2084 6 2084 7 2080
+export SCAN_BLOCK_FLOPS      = $(shell echo $(LANE_CHAINS) | awk '{for (i = 1; i < NF; i += 2) printf "%s %d ", $$i, 4 * $$(i + 1)}')
 export SCAN_BUFFER           = BUFx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
