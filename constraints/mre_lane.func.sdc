@@ -41,12 +41,18 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 # ----------------------------------------------------------------------------
 set core [at_mean_arrival clk]
 
+# The flow repairs input hold against one register that stood at the mean
+# arrival when the tree was built, while sign-off counts from the mean of the
+# routed tree at every corner. On L6 the two were 15 to 21 ps apart at FF and
+# 226 input paths missed hold, so the flow alone asks 25 ps more.
+set input_hold [expr {[info exists ::env(SCAN_FREE)] && ![info exists ::mre_abstract] ? -25 : 0}]
+
 set west_inputs [get_ports {rst_n bc_valid bc_addr* bc_data* cq_valid cq_node* cq_start* cq_len*
                             cq_nh* cq_last cq_nocopy ta_req ta_op* ta_source ta_node* ta_word* ta_wdata*}]
 set west_outputs [get_ports {cq_credit rl_valid rl_beats* ta_ack ta_rdata* ta_rstat* ev_corr ev_uncorr ev_copy}]
 
 set_input_delay  {*}$core -max 500 $west_inputs
-set_input_delay  {*}$core -min 0   $west_inputs
+set_input_delay  {*}$core -min $input_hold $west_inputs
 set_output_delay {*}$core -max 500 $west_outputs
 set_output_delay {*}$core -min 0   $west_outputs
 
@@ -59,7 +65,7 @@ set egress_outputs [get_ports {m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_t
 set egress_inputs  [get_ports m_axis_tready]
 
 set_input_delay  {*}$core -max 397 $egress_inputs
-set_input_delay  {*}$core -min 0   $egress_inputs
+set_input_delay  {*}$core -min $input_hold $egress_inputs
 set_output_delay {*}$core -max 397 $egress_outputs
 set_output_delay {*}$core -min 0   $egress_outputs
 
@@ -71,7 +77,7 @@ set test_outputs [get_ports scan_out*]
 set enables      [get_ports {scan_en test_mode}]
 
 set_input_delay  {*}$core -max 500 $test_inputs
-set_input_delay  {*}$core -min 0   $test_inputs
+set_input_delay  {*}$core -min $input_hold $test_inputs
 set_output_delay {*}$core -max 500 $test_outputs
 set_output_delay {*}$core -min 0   $test_outputs
 
