@@ -31,6 +31,8 @@ L5    mre_lane f7aa8d5   sign-off       +10.7   0        +0.7   0          0    
 T4    mre      59775ff   global route   +4.7    0        -0.5   0          n/a   100,951 core
 T5    mre      f7aa8d5   sign-off       -87.5   -504.8   -84.2  0          2 DRT 100,951 core
 T6    mre      b750f76   sign-off       +7.1    0        +2.5   0          2 DRT 100,951 core
+L6    mre_lane 1a9108f   sign-off       +10.3   0        -14.6  0          0     17,198 core
+T7    mre      e10d16d   sign-off       +10.7   0        +5.8   0          0     100,951 core
 ===== ======== ========= ============== ======= ======== ====== ========== ===== ===========
 
 2. Records
@@ -537,3 +539,159 @@ shift simulation passes on all ten chains of the top and the eight of the
 lane, and the four-state reset simulation, utilisation, channels (5.18 um),
 SLVT share and withdrawn-macro checks pass. The routed top is in
 ``runs/img/mre_final.png``.
+
+2.13 L6: lane with register states kept, memory leaf buffers under the grid
+--------------------------------------------------------------------------
+
+The lane was rebuilt from synthesis (``make lane-abstract LANE_CORES=6``, lane
+files as at 1a9108f) with two fixes from L5's sign-off run.
+
+*RTL comparison.* L5's ``rtl`` check left 987 of 4,128 registers unmatched
+and 83 undecided. The names were not the cause. Synthesis had tied
+``u_scheduler.rotation[0]`` to a constant (it has no reset and only ever loads
+1) and merged ``slot_length_routed[2:0]`` into ``slot_length``. The RTL
+reading keeps both as registers, which stay unknown until their first load,
+so the next states of ``beat_keep``, ``offer_slot`` and ``slot_passed`` could
+not be proved, and that spread through the header and rotator registers.
+``flow/common/synth.tcl`` now runs the synthesis steps with ``-keepdc`` on
+every optimisation (53 more cells, 0.1% of area, 4,173 registers). The check
+passes::
+
+    PASS  rtl  7 of 9 items passed
+      fail pending/registers: nothing fails under the pending row mre_lane:rtl:registers: remove the row
+      note: not a full proof: 11 of 13923 compare points rest on 20000 random cycles (u_table.staging[0], ...)
+
+*VSS drop.* L5's worst point was ``clkbuf_memory_1`` (7.1 mV), a BUFx12 at
+the far end of a 6 um channel row between two payload slices, 3.3 um from
+the only M5 supply pair over those rows. The memory leaf buffers are now
+placed across the nearest M5 pair over rows (``flow/common/cts_post.tcl``)::
+
+    cts_post: clkbuf_memory_1 for u_buffer/g_slice\[1\].u_sram/u_macro at x 28.044, pin at x 34.000
+
+The drop fell from 1.02% to 0.54% (3.7 mV), with the M5 pitch unchanged.
+
+*Flow.* The tree added 2,466 hold buffers, global routing 167 more, and
+detailed routing took 74 minutes on 6 threads (1,196 violations after the
+first pass, 0 at the end). The repair of the routed database made 18 setup
+and 2 hold swaps. The lane's views now also give each scan chain's length
+(521 or 522 flops), which the top's placement reads.
+
+*Sign-off.* ``signoff run signoff/mre_lane.toml`` ended ``SIGNOFF FAIL`` with
+26 checks passed. ``rtl`` and ``ir`` failed only on their pending rows, which
+no longer fail. ``slack`` failed on hold at FF::
+
+    fail hold/func/FF: -0.014572 ns (at least 0), bc_data[5] to broadcast_data[5]$_DFF_P_/D; 226 of 9118 endpoints miss, by 1.706 ns in all
+
+Sign-off counts input budgets from the mean clock arrival of the routed tree
+at each corner, 171.9 ps at FF, while the broadcast registers' leaf clocks
+them at 226.0 ps. The flow's constraints, written when the tree was built,
+time the inputs from one register (``u_table/staging[173]``) that then stood
+at the mean, and its repair saw these paths met. The flow's constraints now
+ask 25 ps more hold on every input (c6b6300), and sign-off and the views keep
+0. That run is L7.
+
+=============================== ================ ================
+Figure (sign-off)               L5               L6
+=============================== ================ ================
+Registers unmatched (``rtl``)   987              0
+Setup WNS, SS                   +10.7 ps         +10.3 ps
+Hold WNS, FF                    +0.7 ps          -14.6 ps
+IR drop, VSS                    1.02%            0.54%
+Clock slew, TT                  43.3 ps          49.5 ps
+Port skew                       32.8 ps          36.7 ps
+Power at the workload           24.75 mW         24.71 mW
+Placed instances                24,600           23,906
+Utilisation                     52.48%           52.19%
+=============================== ================ ================
+
+2.14 T7: top with split clock leaves, spaced macros, balanced scan chains and a routed clock balance
+---------------------------------------------------------------------------------------------------
+
+The top was rebuilt from synthesis on a frozen copy of L5's views
+(``make top-final LANE_VARIANT=l5 TOP_VARIANT=t7 TOP_CORES=8``, top files as
+at e10d16d), with the fixes that T6's sign-off and flat timing called for.
+L6 was not yet routed when T7 started, so T7 cannot close the ``levels``
+check, which needs the lane's run to pass on the same GDS.
+
+*Macros.* The stacked replication-table words stand 45.36 um apart, a gap of
+3.36 um, which the 3.0 um row halo leaves without rows.
+
+*Clock leaves.* After the tree, a clock net whose sinks span more than the
+25 um cluster diameter is cut at its widest gaps, each part with a copy of
+the leaf buffer at its centroid::
+
+    cts_post: clknet_leaf_58_clk_regs cut into 3 parts
+    cts_post: 16 leaves cut, 18 leaf buffers added
+
+*Scan.* The top's own ``clk`` flops are shared out: chains 0 to 7 take a
+segment of 262 or 266 flops behind ``u_lane3`` and chain 8 keeps 2,345, so
+that all nine ``clk`` chains hold 2,345 or 2,346 flops (chain 8 held 4,461).
+The scan shift simulation of the routed netlists passes on all 10 chains
+(21,200 flops).
+
+*Lane clock balance.* The tree balanced the lane clock pins against the top
+registers that exchange data with the lanes, on placement estimates::
+
+    cts_post: boundary registers at 549.1 ps, lane clock tree 326.5 ps
+    cts_post: u_lane2 clock pin at 222.7 ps, registers at 549.2 ps
+
+Routed and timed flat with L5's netlist and parasitics, the lanes came out 18
+to 50 ps early. The routed balance stage (``flow/mre/balance_flat.tcl``)
+stepped the chain buffers to RVT, which the chains of one or two buffers
+could not fully make up::
+
+    balance: 1862 top registers at the lane boundary, clocked at 535.1 ps
+    balance: u_lane2 registers at 485.5 ps before, 497.5 ps after, chain of 1: BUFx12_ASAP7_75t_R
+    balance: u_lane3 registers at 517.0 ps before, 536.7 ps after, chain of 2: BUFx12_ASAP7_75t_R BUFx12_ASAP7_75t_R
+
+*Flow.* Placement took 13 minutes, the tree 7 and global routing 8, with no
+overflow (13.7% of M2 to M7 used). Hold repair added 1,723 cells at the tree
+and 136 at global routing (1,527 and 985 in T6). Detailed routing took 60
+minutes on 8 threads, from 7,287 violations after the first pass to 0. The
+repair of the routed database made 3 setup swaps and 20 swaps on output port
+paths.
+
+*Flat timing* (T7 with L5, ``make flat-timing``) meets hold at both corners
+in both modes (+17.2 ps at SS, +0.7 ps at FF, where T6 had -3.2 and -0.1 ps)
+and misses setup at SS by 5.1 ps at ``scan_out[6]``. The last flop of that
+chain's segment drives the port through ten buffers that placement had put
+along the old path from ``u_lane3``; the stitch now removes those buffers and
+places a new port buffer (1284bfa), which T7 predates. Flat timing counts the
+port budgets from the mean arrival of all registers, the lanes' included,
+while the top's own sign-off counts from the top's registers, which passes
+the same path. The reset fan-out meets with 166.9 ps of setup and 14.3 ps of
+hold.
+
+The whole sign-off run on this database (``signoff run signoff/mre.toml -D
+variant=t7 -D lane=l5``) passed timing at every corner in both modes, the
+clocks, routing, electrical limits, DRC on the deck's 215 windows and the
+traced LVS. It ends::
+
+    FAIL  clocks   fail pending/*: nothing fails under the pending row mre:clocks:*: remove the row
+    FAIL  routing  fail pending/*: nothing fails under the pending row mre:routing:*: remove the row
+    OPEN  levels   fail mre_lane: no run of its own has judged this GDS
+    FAIL  record   fail power_mw: 13.74, recorded as 113.08 (within 2.26)
+    SIGNOFF FAIL mre (not signed off): 26 passed; failed: routing, clocks, record; open: levels
+
+``clocks`` and ``routing`` fail only on their pending rows, which no longer
+fail. Since no lane run has judged L5's GDS with its current limits, the
+run leaves the lanes out of ``levels``, of power and of the drop: its 13.74
+mW, 0.52% drop, wire length and cell area are the top's own and cannot be
+compared with T6's, which the ``record`` check flags. T6's 1.68% stands as
+the top's drop with the lanes' current.
+
+=============================== ================ ================
+Figure                          T6               T7
+=============================== ================ ================
+Setup WNS, SS (sign-off)        +7.1 ps          +10.7 ps
+Hold WNS, FF (sign-off)         +2.5 ps          +5.8 ps
+Clock slew, TT                  87.0 ps          27.5 ps
+Clock skew, port skew           n/a, 41.3 ps     57.8 ps, 23.4 ps
+Router violations               2                0
+Flat setup WNS, SS              -8.0 ps          -5.1 ps
+Flat hold WNS, SS and FF        -3.2, -0.1 ps    +17.2, +0.7 ps
+Longest ``clk`` scan chain      4,461            2,346
+Own instances, fill aside       32,566           29,111
+Buffers (BUF)                   8,558            4,536
+SLVT share                      2.5%             0.3%
+=============================== ================ ================

@@ -15,87 +15,84 @@ and registers are reached over APB. The block is hardened as a top `mre` and
 four copies of one lane partition `mre_lane`, with 44 SRAM macros from the
 restricted memory set (no `fakeram_256x128`).
 
-![Routed top level: four lanes east, top column and replication table west](runs/img/mre_final.png)
+![Routed top level T7: four lanes east, top column and replication table west](runs/img/mre_t7_final.png)
 
 The design is **not signed off**. Both levels are routed to GDS and judged by
-a whole sign-off run. The lane's run ends SIGNOFF OPEN on two listed items
-(the RTL comparison and its VSS drop). The top's run (T6) ends SIGNOFF OPEN
-with 26 checks passed, timing at every corner in both modes, the electrical
-limits, IR drop, DRC and LVS among them. It is open on the clock slew of 26
-register pins, two routing violations at replication-table macro pins and
-the lane's open run (section "Status").
+whole sign-off runs. The latest routed lane (L6) passes every check but hold
+at FF, which misses by 14.6 ps on 226 input paths; a lane run with the flow's
+fix for it (L7) is under way. The latest routed top (T7, built on the frozen
+views of the earlier lane L5) passes timing, clocks, routing, IR drop, DRC
+and LVS, and stays open only on the `levels` check, which needs a passing
+lane run on the same GDS. Flat timing of T7 with L5 meets hold and misses
+setup by 5.1 ps at one scan output. Section "Status" lists what is closed and
+what is open.
 
 ## Targets and measured results
 
-Figures name the run in `runs/runs.rst` and the commit that made them. Every
-figure that depends on the SRAM macros rests on their typical-only views and
-is an estimate.
+Figures name the run in `runs/runs.rst` and the commit of the flow files that
+made it. Every figure that depends on the SRAM macros rests on their
+typical-only views and is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| First-copy latency | at most 15 cycles, equal to the model | 12 cycles on every lane and header length, model 12 | bench, 30232d7 |
-| Packet interval, 8 branches, 256 bytes | at most 24 cycles | 24.00 | bench, 30232d7 |
-| Lane setup and hold, SS and FF, both modes | 943 ps (shift 10 ns), no negative slack | setup +10.7 ps at SS, hold +0.7 ps at FF | L5, f7aa8d5 |
-| Lane routing, DRC, LVS (traced), antennas | clean | 0 router and 0 DRC violations; traced LVS and the routing rules pass; the kit has no antenna rules for sign-off | L5, f7aa8d5 |
-| Lane static IR drop | at most 1% (block limit) | VSS 1.02% (7.1 mV), listed open | L5, f7aa8d5 |
-| Lane power at the workload, SS | none set | 24.75 mW, of which 19.15 mW the memories at their budgets (estimate) | L5, f7aa8d5 |
-| Lane clock | port registers within 30 ps or 5% of the mean | latency 304 ps at SS, skew 76 ps, port skew 32.8 ps (limit 47 ps) | L5, f7aa8d5 |
-| Lane utilisation | 52% | 52.48% routed | L5, f7aa8d5 |
-| Top setup and hold, SS, TT and FF, both modes | 943 ps (shift 10 ns), no negative slack | setup +7.1 ps at SS (scan_out[1] from u_lane3), hold +2.5 ps at FF, +14.7 ps at SS | T6, b750f76 |
-| Top electrical limits | slew 320 ps, capacitance 23 fF | 0 pins over at every corner | T6, b750f76 |
-| Top clock | slew at most 60 ps at TT | 87.0 ps on 26 pins, listed open | T6, b750f76 |
-| Flat timing of the routed hierarchy | as above | setup -8.0 ps and hold -3.2 ps at SS, hold -0.1 ps at FF, func; listed open | T6, b750f76 |
-| Top static IR drop | at most 2% | VSS 1.68% (11.7 mV at u_lane3), VDD 1.66% (estimate) | T6, b750f76 |
-| Top routing, LVS (traced) | clean | LVS passes; two M4 spacing violations at replication-table macro pins, listed open | T6, b750f76 |
-| Top DRC | no class beyond a stock block's | passes on the 215 of 1,073 windows that the deck drew | T6, b750f76 |
-| Placed instances | about 130,000 | 130,966 (4 x 24,600 + 32,566 own, taps included, fill aside) | L5, T6 |
-| SLVT share | at most 35% at every level | 0.1% in the lane, 2.5% at the top | L5, T6 |
-| Outline aspect | 1.3 (1.295 to 1.305) | 281.39 x 365.85 um, 1.3001 | T6 |
-| Channels between lanes | at most 12 um | 5.18 um, no cells | T6 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels (3 points excluded with reasons) | bench, 30232d7 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 at the top; 27 of 30 and 18 of 20 at the lane | 30232d7, L5 |
-| Scan | every chain shifts | all 8 lane chains and all 10 top chains (21,200 flops flat) pass on the routed netlists | L5, T6 |
+| First-copy latency | at most 15 cycles, equal to the model | 12 cycles on every lane and header length (16 cells, 96 copies), model 12 | bench (`runs/bench.rst`), fcf2632 |
+| Packet interval, 8 branches, 256 bytes | at most 24 cycles | 24.00 | bench, fcf2632 |
+| Lane setup and hold, SS and FF, both modes | 943 ps (shift 10 ns), no negative slack | setup +10.3 ps at SS; hold -14.6 ps at FF on 226 input paths, listed open | L6, 1a9108f |
+| Lane RTL comparison | every register proved or matched | passes: 0 unmatched, 11 of 13,923 points on random runs (987 unmatched in L5) | L6, 1a9108f |
+| Lane static IR drop | at most 1% (block share) | VSS 0.54% (3.7 mV), was 1.02% in L5 (estimate) | L6, 1a9108f |
+| Lane routing, DRC, LVS (traced) | clean | 0 router and 0 DRC violations; traced LVS passes; the kit has no antenna rules | L6, 1a9108f |
+| Lane power at the workload, TT | none set | 24.71 mW, 19.15 mW of it the memories at their budgets (estimate) | L6, 1a9108f |
+| Lane clock | port registers within 30 ps or 5% of the mean; slew at most 60 ps at TT | latency 303 ps at SS, skew 79 ps, port skew 36.7 ps (limit 47 ps), slew 49.5 ps | L6, 1a9108f |
+| Lane utilisation | 52% | 52.19% routed | L6, 1a9108f |
+| Top setup and hold, SS, TT and FF, both modes | 943 ps (shift 10 ns), no negative slack | setup +10.7 ps at SS, hold +5.8 ps at FF and +32.2 ps at SS (views of L5) | T7, e10d16d |
+| Top clock | slew at most 60 ps at TT | 27.5 ps (87.0 ps on 26 pins in T6); latency 508 ps at SS, skew 58 ps, port skew 23.4 ps | T7, e10d16d |
+| Top routing, DRC, LVS (traced) | clean, no DRC class beyond a stock block's | 0 router violations (2 in T6), 0 judged DRC markers on the deck's 215 windows, traced LVS passes | T7, e10d16d |
+| Top static IR drop | at most 2% | VSS 1.68%, VDD 1.66% with the lanes' current (estimate); T7's run read 0.52% without it, since no lane run judged L5's GDS | T6, b750f76 |
+| Flat timing of the routed hierarchy | no negative slack, SS and FF, both modes | T7 with L5: hold +17.2 ps at SS and +0.7 ps at FF; setup -5.1 ps at SS at `scan_out[6]`, listed open | T7, e10d16d |
+| Reset fan-out (flat) | no negative slack | setup +166.9 ps, hold +14.3 ps | T7 with L5 |
+| Placed instances | about 130,000 | 137,751 with taps and macros, fill and decap aside (4 x 27,161 in the lanes, 29,107 in the top); 118,366 standard cells without taps | L6, T7 |
+| SLVT share | at most 35% at every level | 0.3% in the lane (L6), 0.3% at the top (T7) | L6, T7 |
+| Outline | lane 18,150 to 18,300 um2, top 102,400 to 103,000 um2, aspect 1.3 | lane 211.68 x 86.40 um (18,289 um2), top 281.39 x 365.85 um (102,946 um2, 1.3001) | L6, T7 |
+| Channels between lanes | at most 12 um | 5.18 um, no cells | T7 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels (3 points excluded with reasons) | bench, fcf2632 |
+| Mutants | 26 of 30, 14 of 20 | top 30 of 30 and 20 of 20; lane 29 of 30 and 19 of 20 with its own bench (18 of 20 by the top's bench alone) | T7, L6 |
+| Scan | every chain shifts; no `clk` chain over 1.1 x the mean | 10 chains, 21,200 flops, the nine `clk` chains at 2,345 or 2,346 (1.00 x the mean); lane 8 chains of 521 or 522 | T7, L6 |
 
 ## Status
 
 Closed:
 - Specification, interface specification, integration notes and design
   review (`doc/`). RTL freeze at 76be4ee (specification, section 14).
-- RTL of both levels at full size, with `COPIES` = 3, the reference model and
-  the self-checking testbench of 12 runs, with 100% line and branch coverage.
-- Both levels to GDS: clock trees, routing, a repair of the routed database
-  by threshold-voltage swaps, GDS (the top with four copies of the lane's),
-  and a whole sign-off run of each. The lane's run ends SIGNOFF OPEN with
-  timing, routing, DRC and LVS passing. The top's run (T6) passes timing at
-  every corner in both modes, the electrical limits, IR drop (1.68%), DRC,
-  LVS and the lane's LEF.
-- Own scripts: scan shift simulation, flat timing, clock reports, four-state
-  reset simulation, utilisation and floorplan, channels, SLVT share and
-  withdrawn macros, each seen to fail on its bad input. `make signoff`
-  rebuilds both levels and runs the command and these scripts; it has not
-  yet been run whole from a clean checkout.
+- RTL of both levels at full size, the reference model, the top's
+  self-checking testbench of 12 runs and the lane's own bench of 5 runs, with
+  100% line and branch coverage.
+- Lane: the RTL comparison (synthesis keeps don't-care register states), the
+  VSS drop (memory clock leaf buffers across the M5 supply pairs), both in L6.
+- Top: the clock slew (leaves cut to the cluster diameter), the M4 spacing at
+  the replication-table macros (a 3.36 um gap between stacked macros), the
+  scan chain balance and flat hold (routed lane clock balance), all in T7.
+- Hand-off views (`make handoff`) with a checked manifest, and the testbench
+  record of latency and packet interval (`runs/bench.rst`).
+- Own scripts: scan shift simulation with chain lengths and balance, flat
+  timing with the reset fan-out, clock reports, four-state reset simulation,
+  utilisation and floorplan, channels, SLVT share and withdrawn macros, each
+  seen to fail on its bad input.
 
-Open:
-- Top clock slew: 87.0 ps against 60 ps at TT on 26 pins. The tree builder
-  put 16 sparse lane-mouth registers, 67 um apart in y, on one leaf buffer.
-- Top routing: two M4 spacing violations at the `rd_out[0]` pins of the
-  upper replication-table macro of each stacked pair, which lie 48 nm above
-  the lower macro's obstruction. A gap between the stacked macros is the
-  fix, at the next floorplan.
-- Flat timing of the routed hierarchy misses by 8.0 ps (setup, out of the
-  lanes) and 3.2 ps (hold) at SS, because the routed top clocks its
-  registers 17 to 32 ps later than the lanes', where the tree estimate had
-  them level.
-- The lane's RTL comparison (`rtl`) leaves 987 registers unmatched, and its
-  VSS drop is 1.02% against 1%, so the lane's run is open and with it the
-  top's `levels` check. Each stands in `signoff/pending` with its cause.
-- Chain 8 holds all 4,461 of the top's own core flops, twice the length of
-  the chains through the lanes, so it sets the shift time.
-- Five mutants survive in the lane's run, which kills 27 of 30 and 18 of 20
-  (the limits are 26 and 14). Two of them (3 and 23, in the segment-list
-  corrector at positions 6 and 7) survive the errors that the bench's
-  secded run now plants at those positions on every lane, for a cause not
-  yet found. The others (5, 97 and 107) have no targeted test.
+Open (each in `signoff/pending` with its figure):
+- Lane hold at FF: -14.6 ps on 226 input paths in L6. The flow's repair timed
+  inputs from one register fixed when the tree was built, where sign-off
+  counts from the routed tree's mean; the flow now asks 25 ps more input hold
+  (run L7).
+- Top `levels`: T7 was built on L5's views and GDS, whose own run is open.
+  The top must be rebuilt on the passing lane.
+- Flat timing: setup -5.1 ps at `scan_out[6]` in T7, through buffers of the
+  old scan path that the stitch now removes (after T7). The lane clock chains
+  of one or two buffers could not make up the 18 to 50 ps by which routing
+  left the lanes early, so u_lane2 stays 38 ps ahead of the boundary
+  registers.
+- Lane mutants 5 and 97 survive: no behaviour that the interface
+  specification defines shows them (argued in `runs/runs.rst`).
+- `make signoff` has not been run whole from a clean checkout.
 
 ## Use
 
@@ -111,6 +108,7 @@ as signed off.
 | `make lane-place`, `make top-place` | Flow of each level to detailed placement |
 | `make lane-final`, `make top-final` | Each level to its repaired final database, netlist, parasitics and GDS |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on the lane and then the top, and every own check on the final databases |
+| `make handoff` | Hand-off views of both levels from their final databases (GDS, LEF, Liberty at SS, TT and FF, Verilog, SPEF, SDC) and a manifest under `build/handoff` |
 | `make check-scan-lane`, `make check-scan-top`, `make flat-timing`, `make clock-report-lane`, `make clock-report-top` | Own checks on the routed levels |
 | `make check-reset-x` | Four-state reset simulation in Icarus |
 | `make pictures` | Placement and congestion pictures of both placed levels under `build/pictures` |
