@@ -644,6 +644,16 @@ could not fully make up::
     balance: u_lane2 registers at 485.5 ps before, 497.5 ps after, chain of 1: BUFx12_ASAP7_75t_R
     balance: u_lane3 registers at 517.0 ps before, 536.7 ps after, chain of 2: BUFx12_ASAP7_75t_R BUFx12_ASAP7_75t_R
 
+The tree's estimate put the lane clock pins about 60 ps later than routing
+did (u_lane2: 222.7 ps at the tree, about 165 ps routed, with its own tree
+from L5's netlist), against 14 ps for the boundary registers. The lane's
+own tree agrees with its view (326.5 ps with the late derate, about 321 ps
+flat on T6), so the difference lies on the top's side, most likely in the
+estimate of the long clock nets from the top's leaves to the lane pins; the
+view's clock pin load (24.2 fF) was not compared with the flat netlist. Flavour steps alone
+cannot make up that much. The next top run needs a routed balance that can
+add buffers, with an incremental route of the changed clock nets.
+
 *Flow.* Placement took 13 minutes, the tree 7 and global routing 8, with no
 overflow (13.7% of M2 to M7 used). Hold repair added 1,723 cells at the tree
 and 136 at global routing (1,527 and 985 in T6). Detailed routing took 60
@@ -695,3 +705,13 @@ Own instances, fill aside       32,566           29,111
 Buffers (BUF)                   8,558            4,536
 SLVT share                      2.5%             0.3%
 =============================== ================ ================
+
+2.15 Continuous integration time
+--------------------------------
+
+``make ci`` now runs the bench, coverage and mutants at the top beside the
+lane's flow through placement, the early runs and the own checks
+(``make -j4``, each flow call held at ``-j1``). A clean clone of c6b6300
+with an empty home folder passed ``.ci/run`` in 1,244 s (20.7 minutes),
+beside an 8-thread lane run on the same 15 cores. Clean runs had taken 24 to
+30 minutes with the parts in series.
