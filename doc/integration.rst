@@ -20,25 +20,28 @@ the APB clock ``pclk`` at 100 MHz, asynchronous to it. The router chip carries
 two engines, each with its own ports, resets and APB address range.
 
 Every figure in these notes names the run that made it, as listed in the
-Furling-MRE Runs. Figures that rest on the typical-only memory views are
-estimates. The block is not signed off (section 11). Its main figures are
-given in the following table.
+Furling-MRE Runs. The latest routed lane is L6. The latest routed top is T7,
+which was built and judged on the views and GDS of the earlier lane run L5.
+Figures that rest on the typical-only memory views are estimates. The block
+is not signed off (section 11). Its main figures are given in the following
+table.
 
 ====================== ============================================= =========
 Item                   Value                                         Run
 ====================== ============================================= =========
 Die                    281.394 x 365.850 um, fixed at RTL freeze     frozen
 Lane die               211.68 x 86.40 um                             frozen
-Placed instances       130,966 (4 x 24,600 + 32,566 of the top),     L5, T6
-                       taps included, fill aside
+Placed instances       137,751 (4 x 27,161 + 29,107 of the top),     L6, T7
+                       taps and macros included, fill and decaps
+                       aside
 Memory macros          28 ``fakeram_256x64``, 16                     frozen
                        ``fakeregfile_128x64``
 Signal ports           1,594                                         frozen
 Supply pins            ``VDD`` and ``VSS`` on M9                     frozen
-Setup slack, SS        +7.1 ps                                       T6
-Hold slack, FF         +2.5 ps                                       T6
+Setup slack, SS        +10.7 ps                                      T7
+Hold slack, FF         +5.8 ps                                       T7
 Power at the workload  113.1 mW, TT (estimate)                       T6
-Sign-off verdict       SIGNOFF OPEN at both levels                   T6, L5
+Sign-off verdict       SIGNOFF FAIL at both levels                   L6, T7
 ====================== ============================================= =========
 
 2. Resets
@@ -108,14 +111,16 @@ Instance                             x             y                  Run
 ``u_lane1``                          65.610        185.472 to 271.872 frozen
 ``u_lane2``                          65.610        93.888 to 180.288  frozen
 ``u_lane3``                          65.610        2.304 to 88.704    frozen
-Replication table, north bank (2)    1.080, ``MY`` 198.720 to 282.720 T6
-Replication table, south bank (2)    1.080, ``MY`` 82.320 to 166.320  T6
+Replication table, north bank (2)    1.080, ``MY`` 198.720 to 286.080 T7
+Replication table, south bank (2)    1.080, ``MY`` 78.960 to 166.320  T7
 ==================================== ============= ================== =======
 
-The channels between lanes are 5.18 um wide and hold no cells. The block's
-core is 279.234 x 361.530 um at (1.080, 2.160). It uses M1 to M7 for signals
-and M8 and M9 for its power mesh, and its LEF obstructs every layer from M1
-to M9, so chip wiring is routed around it.
+The two memories of a bank stand 45.36 um apart, so that a gap of 3.36 um
+without rows lies between them (T7). The channels between lanes are 5.18 um
+wide and hold no cells (T7). The block's core is 279.234 x 361.530 um at
+(1.080, 2.160). It uses M1 to M7 for signals and M8 and M9 for its power
+mesh, and its LEF obstructs every layer from M1 to M9, so chip wiring is
+routed around it.
 
 3.2 Pins
 --------
@@ -128,23 +133,23 @@ following table (positions in um along the edge, from the south or west).
 ======= ============================== ======= ========== ================ =====
 Edge    Group                          Pins    Layers     Position         Run
 ======= ============================== ======= ========== ================ =====
-West    ``s_axis_*``, ``clk``,         325     M4, M6     169.0 to 196.9   T6
+West    ``s_axis_*``, ``clk``,         325     M4, M6     169.0 to 196.9   T7
         ``rst_n``
-East    ``m0_axis_*``                  291     M4, M6     279.9 to 360.8   T6
-East    ``m1_axis_*``                  291     M4, M6     188.3 to 269.3   T6
-East    ``m2_axis_*``                  291     M4, M6     96.7 to 177.7    T6
-East    ``m3_axis_*``                  291     M4, M6     5.1 to 86.1      T6
-North   APB, with ``pclk`` and         83      M5, M7     35.3 to 50.8     T6
+East    ``m0_axis_*``                  291     M4, M6     279.9 to 360.8   T7
+East    ``m1_axis_*``                  291     M4, M6     188.3 to 269.3   T7
+East    ``m2_axis_*``                  291     M4, M6     96.7 to 177.7    T7
+East    ``m3_axis_*``                  291     M4, M6     5.1 to 86.1      T7
+North   APB, with ``pclk`` and         83      M5, M7     35.1 to 51.2     T7
         ``presetn``
-North   ``scan_en``, ``test_mode``,    20      M5         61.7 to 63.5     T6
+North   ``scan_en``, ``test_mode``,    20      M5         61.7 to 63.5     T7
         ``scan_in``, ``scan_out[7:0]``
-North   ``scan_out[9:8]``              2       M5, M7     17.6 to 21.9     T6
+North   ``scan_out[9:8]``              2       M5         14.7 to 16.8     T7
 South   none                           0
 ======= ============================== ======= ========== ================ =====
 
-``clk`` sits at y = 193.6 um and ``rst_n`` beside it (T6). The single-bit
+``clk`` sits at y = 193.6 um and ``rst_n`` beside it (T7). The single-bit
 egress signals (``tvalid``, ``tready``, ``tlast``) of lane k are on M4 near
-its middle, at 321.8, 230.3, 138.7 and 47.1 um for k = 0 to 3 (T6). The
+its middle, at 321.8, 230.3, 138.7 and 47.1 um for k = 0 to 3 (T7). The
 regions are set in ``flow/mre/pins.tcl`` as given in the following table.
 
 ======= ========================================================================
@@ -166,21 +171,29 @@ The block has two clocks and two modes, given in the following table.
 ========= ======================== ============ ============ ===================
 Clock     Pin                      ``func``     ``shift``    Loads
 ========= ======================== ============ ============ ===================
-``clk``   West, y = 193.6 um (T6)  943 ps       10 ns        Top core logic, 4
+``clk``   West, y = 193.6 um (T7)  943 ps       10 ns        Top core logic, 4
                                                              memories, 4 lanes
-``pclk``  North, x = 44.3 um (T6)  10 ns        10 ns        APB side, 89
+``pclk``  North, x = 44.3 um (T7)  10 ns        10 ns        APB side, 89
                                                              registers
 ========= ======================== ============ ============ ===================
 
 In mode ``shift`` both ``scan_en`` and ``test_mode`` are 1. Scan runs in ten
 chains, 0 to 8 on ``clk`` and 9 on ``pclk``, from ``scan_in[i]`` to
-``scan_out[i]``. Chains 0 to 7 pass through the four lanes in series.
+``scan_out[i]``. Chains 0 to 7 pass through the four lanes in series and then
+through a segment of 262 or 266 of the top's flops behind ``u_lane3``, which
+ends near the chain's ``scan_out`` pin. Chain 8 holds the other 2,345 flops of
+the top's core and chain 9 the 87 flops of the APB side (T7). In T7, on L5's
+views, each chain passes 520 or 521 flops in each lane, so that every ``clk``
+chain holds 2,345 or 2,346 flops and the ten chains 21,200. In L6 each lane
+chain holds 521 or 522 flops.
 
 The top's tree drives its registers, the four replication-table memories and
-the clock pins of the lanes, and each lane has its own tree. A chain of
-``BUFx12_ASAP7_75t_L`` in front of each lane's clock pin delays it so that the
-lane's registers are clocked with the top's. Each memory has a leaf buffer of
-its own at the register level.
+the clock pins of the lanes, and each lane has its own tree. A chain of one
+or two ``BUFx12`` buffers in front of each lane's clock pin delays it so that
+the lane's registers are clocked with the top registers that exchange data
+with the lanes. The chains are built in LVT with the tree and stepped to RVT
+after routing, in flat timing with the lane's netlist and parasitics (T7).
+Each memory has a leaf buffer of its own at the register level.
 
 4.2 Measured insertion delay and skew
 -------------------------------------
@@ -194,25 +207,35 @@ extracted layout.
 ================================================ ============== ======= ============== ======
 Figure                                           SS             TT      FF             Run
 ================================================ ============== ======= ============== ======
-``clk``, mean arrival at the top's registers     526.9          395.1   320.8          T6
-``clk``, spread over the top's registers         93.2           not run 77.3           T6
-``clk``, port skew (limit 47.2, 5% of a period)  41.3           36.8    34.3           T6
-``clk``, arrival at the lanes' clock pins        235 to 250     not run 144 to 159     T6
-``clk``, mean arrival at lane registers, flat    494.7 to 509.9 not run 316.3 to 331.5 T6, L5
-``clk``, lane pin to lane registers, mean        304.3          228.7   188.0          L5
-``clk``, port skew inside a lane                 29.7           31.3    32.8           L5
-``pclk``, mean arrival at the APB registers      68.7           51.8    42.5           T6
-``pclk``, port skew (limit 500)                  1.4            1.5     1.6            T6
+``clk``, mean arrival at the top's registers     508.0          380.1   308.5          T7
+``clk``, skew as sign-off reports it             57.8           not run not run        T7
+``clk``, port skew (limit 47.2, 5% of a period)  23.4           22.4    21.7           T7
+``clk``, boundary registers of the top, flat     535.1          not run not run        T7, L5
+``clk``, mean arrival at lane registers, flat    497.5 to 536.7 not run not run        T7, L5
+``clk``, lane pin to lane registers, mean        302.6          226.5   185.7          L6
+``clk``, port skew inside a lane                 36.7           34.4    32.3           L6
+``pclk``, mean arrival at the APB registers      69.9           52.6    43.1           T7
+``pclk``, port skew (limit 500)                  2.1            2.3     2.5            T7
 ================================================ ============== ======= ============== ======
 
-The arrivals and port skews are those of the sign-off run, and the spreads
-and the flat figures those of the clock reports (``make clock-report-top``).
-Port skew is the largest distance of a port register's clock from the mean.
-The worst ``clk`` port register is ``u_ingress/sideband[14]`` at 568.1 ps at
-SS (T6). The routed lanes are clocked 17 to 32 ps ahead of the top at SS
-(T6, L5), which is the cause of the flat-timing miss in section 11. The
-clock slew at TT reaches 87.0 ps against 60 ps on 26 pins of the top (T6) and
-43.3 ps in the lane (L5).
+The arrivals, the skew and the port skews are those of the sign-off runs.
+The flat figures are those of the routed balance stage
+(``flow/mre/balance_flat.tcl``), which times T7 with L5's netlist and
+parasitics, one copy for each lane. The boundary registers are the 1,862 top
+registers that exchange data with the lanes. Port skew is the largest
+distance of a port register's clock from the mean. The worst ``clk`` port
+register is ``u_ingress/sideband[21]`` at 531.4 ps at SS (T7).
+
+After routing, the lanes' registers were clocked 18 to 50 ps ahead of the top
+registers at the lane boundary at SS. The balance stage stepped the chain
+buffers from LVT to RVT, which left ``u_lane2`` 37.6 ps ahead of them and
+``u_lane3`` 1.6 ps behind (T7, L5). Flat hold passes with that balance
+(section 11). The clock reports (``make clock-report-top``) were not run on
+T7. On T6's tree they gave 235 to 250 ps at SS and 144 to 159 ps at FF at the
+lanes' clock pins, 316.3 to 331.5 ps at FF at the lanes' registers, and a
+spread of 93.2 ps at SS and 77.3 ps at FF over the top's registers. The
+clock slew at TT reaches 27.5 ps at the top (T7) and 49.5 ps in the lane
+(L6), against a limit of 60 ps.
 
 5. Port timing and corners
 ==========================
@@ -252,10 +275,17 @@ The worst slacks at the ports are given in the following table.
 =================================================== ============ =====
 Path                                                Slack        Run
 =================================================== ============ =====
-``s_axis_tvalid`` to the ingress data clock gate    +7.1 ps, SS  T6
-``u_lane3/scan_out[1]`` to ``scan_out[1]``          +10.4 ps, SS T6
-``prdata[1]``, output hold                          +51.9 ps, FF T6
+``u_broadcast`` mouth register to ``scan_out[6]``   +12.6 ps, SS T7
+``m2_axis_tready`` to ``u_lane2``                   +27.4 ps, SS T7
+``s_axis_tvalid`` to the ingress data clock gate    +38.5 ps, SS T7
+``s_axis_tuser[5]``, input hold                     +17.2 ps, FF T7
+``prdata[3]``, output hold                          +52.3 ps, FF T7
 =================================================== ============ =====
+
+The scan outputs of chains 0 to 7 leave from the top's own segment flops
+(section 4.1). Flat timing counts the port budgets from the mean arrival of
+all registers, the lanes' included, and there the path to ``scan_out[6]``
+misses by 5.1 ps (T7, L5, section 11).
 
 5.2 Corners
 -----------
@@ -307,13 +337,21 @@ drops add up to the drop from the bumps to the worst cell. The measured drops
 are estimates, since the memories count at their power budgets. They are
 given in the following table, as a share of 0.70 V.
 
-====== ============ ======================================= ======================================= ======
-Level  Limit        ``VSS``                                 ``VDD``                                 Run
-====== ============ ======================================= ======================================= ======
-Top    2% (14 mV)   1.68% (11.7 mV), in ``u_lane3``         1.66% (11.6 mV), in ``u_lane0``         T6
-Lane   1% (7 mV)    1.02% (7.1 mV), at ``clkbuf_memory_1``  0.99% (6.9 mV), at ``clkbuf_memory_1``  L5
-Block  3% (21 mV)   2.70% (18.8 mV)                         2.65% (18.5 mV)                         T6, L5
-====== ============ ======================================= ======================================= ======
+====== ============ ============================================= ======================================= ======
+Level  Limit        ``VSS``                                       ``VDD``                                 Run
+====== ============ ============================================= ======================================= ======
+Top    2% (14 mV)   1.68% (11.7 mV), in ``u_lane3``               1.66% (11.6 mV), in ``u_lane0``         T6
+Lane   1% (7 mV)    0.47% (3.3 mV), at ``clkbuf_leaf_1_clk_regs`` 0.54% (3.7 mV), at ``clkbuf_memory_3``  L6
+Block  3% (21 mV)   2.15% (15.0 mV)                               2.20% (15.4 mV)                         T6, L6
+====== ============ ============================================= ======================================= ======
+
+The top's figures are T6's, with each lane drawing 24.75 mW (L5). T7's
+sign-off run read 0.51% on ``VSS`` and 0.52% on ``VDD``, but it left the
+lanes' current out, because no lane run had judged L5's GDS with the current
+limits, so those figures cover the top's own cells alone and do not replace
+T6's. The lane's figures are L6's, at 24.71 mW. In L5 the lane's ``VSS`` drop
+was 1.02% at a memory leaf buffer, and L6 places those buffers across an M5
+supply pair.
 
 The chip grid must provide the following.
 
@@ -345,17 +383,21 @@ therefore an estimate. The figures are given in the following table.
 =========================================================== ============ =======
 Part                                                        Power        Run
 =========================================================== ============ =======
-Lane logic (internal 3.85 mW, switching 1.88 mW)            5.60 mW      L5
-Lane memories at their budgets (6 x 1.5 mW and 4 x 2.5 mW)  19.15 mW     L5
-Lane                                                        24.75 mW     L5
-Top logic (internal 5.39 mW, switching 2.64 mW)             8.07 mW      T6
-Top memories at their budgets (4 x 1.5 mW)                  6.00 mW      T6
-Four lanes                                                  99.01 mW     L5
-Block                                                       113.08 mW    T6
+Lane logic (internal 3.83 mW, switching 1.86 mW)            5.56 mW      L6
+Lane memories at their budgets (6 x 1.5 mW and 4 x 2.5 mW)  19.15 mW     L6
+Lane                                                        24.71 mW     L6
+Top logic (internal 5.43 mW, switching 2.28 mW)             7.74 mW      T7
+Top memories at their budgets (4 x 1.5 mW)                  6.00 mW      T7
+Top alone                                                   13.74 mW     T7
+Block, with four lanes of 24.75 mW                          113.08 mW    T6, L5
 =========================================================== ============ =======
 
-Leakage is 0.04 mW at the top and 0.02 mW in each lane (T6, L5). The clock
-network takes 3.41 mW at the top and 2.00 mW in each lane (T6, L5).
+The block's figure is T6's. T7's sign-off run measured the top alone, because
+no lane run had judged L5's GDS, on whose views T7 was built, so its 13.74 mW
+leaves the lanes out and does not replace the block's figure. In T6 the top
+alone took 14.07 mW. Leakage is 0.03 mW at the top (T7) and 0.02 mW in each
+lane (L6). The clock network takes 3.42 mW at the top (T7) and 1.96 mW in
+each lane (L6).
 
 8. Restricted memory set
 ========================
@@ -514,44 +556,61 @@ kept and the source registers are cleared.
 11. Open items
 ==============
 
-The block is not signed off. The lane's whole sign-off run (L5) and the top's
-(T6) both end SIGNOFF OPEN, and ``make signoff`` has not yet been run whole
-from a clean checkout. The open items are given in the following table.
+The block is not signed off. The lane's whole sign-off run (L6) ends SIGNOFF
+FAIL on hold at FF. Its RTL comparison and IR drop fail only on pending rows
+that no longer fail. The top's (T7) ends SIGNOFF FAIL and is open on the
+sign-off levels. Its clocks and routing fail only on pending rows that no
+longer fail, and its record fails on figures that leave the lanes out (section
+7). ``make signoff`` has not yet been run whole from a clean checkout. The open
+items are given in the following table.
 
-================================ ============================================================= =====
+================================ ============================================================= =======
 Item                             Figure and cause                                              Run
-================================ ============================================================= =====
-Lane RTL comparison              987 of 4,128 registers unmatched to the RTL, and the four     L5
-                                 ``ren_in`` pins of the payload buffer. Equivalence with the
-                                 synthesised netlist and gate-level simulation pass. The
-                                 unmatched registers start at module outputs that the RTL
-                                 reading names by the parent's net.
-Lane IR drop                     ``VSS`` 1.02% (7.1 mV) against 1%, at the memory leaf         L5
-                                 buffers near the north edge
-Top clock slew                   87.0 ps against 60 ps at TT on 26 pins. One leaf buffer       T6
-                                 drives 16 lane-mouth registers spread over 67 um.
-Top routing                      Two M4 spacing violations at the ``rd_out[0]`` pins of the    T6
-                                 upper replication-table memory of each stacked pair, which
-                                 lie 48 nm above the lower memory. The fix is a 2.16 um gap
-                                 between them.
-Top sign-off levels              Open while the lane's run is open                             T6
-Flat timing                      Setup -8.0 ps on paths out of the lanes and hold -3.2 ps at   T6, L5
-                                 SS, hold -0.1 ps at FF, because the routed top clocks its
-                                 registers 17 to 32 ps after the lanes'
-Scan chain length                Chain 8 holds all 4,461 of the top's own core flops, twice    T6
-                                 the length of the chains through the lanes, so it sets the
-                                 shift time
-Lane mutants                     Five survive (27 of 30 and 18 of 20 caught, above the limits  L5
-                                 of 26 and 14). Two of them in the segment-list corrector
-                                 survive the planted errors for a cause not yet found.
-DRC coverage                     The deck judged 215 of the top's 1,073 windows and 40 of the  T6, L5
-                                 lane's 198, with no violation
-Antennas                         Not checked, because the kit has no antenna rules             T6, L5
-Memory views                     Typical only, without true power. Memory timing, power and    all
-                                 IR drop are estimates.
-================================ ============================================================= =====
+================================ ============================================================= =======
+Lane hold at FF                  -14.6 ps on 226 input paths in both modes, worst              L6
+                                 ``bc_data[5]`` to ``broadcast_data[5]``. Sign-off counts
+                                 input budgets from the routed tree's mean arrival (171.9 ps
+                                 at FF), the broadcast registers' leaf clocks them at 226.0
+                                 ps, and the flow's repair timed the inputs from one register
+                                 fixed when the tree was built. The flow now asks 25 ps more
+                                 hold on every input (run L7).
+Top sign-off levels              T7 is built on the views and GDS of L5, which no passing      T7
+                                 lane run has judged. The top must be rebuilt on a passing
+                                 lane.
+Flat timing                      Setup -5.1 ps at SS at ``scan_out[6]``. The last flop of the  T7, L5
+                                 chain's segment drives the port through ten buffers that
+                                 placement had put on the old path from ``u_lane3``, which
+                                 the scan stitch removes since commit 1284bfa, after T7. Hold
+                                 passes (+17.2 ps at SS, +0.7 ps at FF). The chains of one or
+                                 two buffers could not make up the 18 to 50 ps by which
+                                 routing left the lanes early, and ``u_lane2`` stays 38 ps
+                                 ahead of the boundary registers.
+Lane mutants                     Mutants 5 and 97 survive (29 of 30 and 19 of 20 caught,       L6
+                                 above the limits of 26 and 14). No behaviour that the
+                                 Furling-MRE Interface Specification defines shows them.
+Whole run                        ``make signoff`` not yet run from a clean checkout            n/a
+================================ ============================================================= =======
 
-The top's next run, T7, is built with a 2.16 um gap between the stacked
-memories, clock leaves split to the cluster diameter, scan chains of equal
-length and a balance of the routed clock. The figures of T7 and of the lane's
-next run, L6, will replace those of T6 and L5 in these notes.
+The flat timing of T7 with L5 is given in the following table (ps). The reset
+fan-out meets with 166.9 ps of setup and 14.3 ps of hold.
+
+======= ====== ============ ============ ========== ==========
+Mode    Corner Setup WNS    Setup TNS    Hold WNS   Hold TNS
+======= ====== ============ ============ ========== ==========
+func    SS     -5.1         -8.7         +17.2      0
+func    FF     +169.6       0            +0.7       0
+shift   SS     +532.9       0            +17.2      0
+shift   FF     +741.9       0            +0.7       0
+======= ====== ============ ============ ========== ==========
+
+Some checks are limited in scope. The DRC deck judged 215 of the
+top's 1,073 windows (T7) and 40 of the lane's 198 (L6), with no violation.
+Antennas are not checked, because the kit has no antenna rules. The memory
+views are typical only and without true power, so memory timing, power and
+IR drop are estimates.
+
+L6 closed the lane's RTL comparison and its ``VSS`` drop. T7 closed the top's
+clock slew, the two M4 spacing violations at the replication-table memories,
+flat hold and the balance of the scan chains. The lane's next run (L7) has the
+added input hold, and the top is then to be rebuilt on a passing lane's views
+and GDS, whose figures will replace those of T6, L5 and T7 in these notes.

@@ -387,21 +387,67 @@ Clock      Entry         ``func``     ``shift`` Loads
                                                 end
 ========== ============= ============ ========= ================================
 
-``clk`` enters at the middle of the west edge, beside the ingress pins. The
-top's tree feeds the top's registers, the four replication-table macros and the
-clock pins of the four lanes, and each lane has its own tree. The top's tree is
-balanced so that lane registers and top registers see the same arrival. A
-lane's clock pin is therefore reached earlier than a top register by the lane's
-own insertion delay, which the routed lane's views carry. The tree builder
-matches the lane pins to it only coarsely, so once the tree is built each lane
-pin gets a chain of clock buffers (``BUFx12_ASAP7_75t_L``, about 21 ps each at
-SS). Buffers are added until the pin's arrival plus the lane's insertion delay
-reaches the mean arrival at the top's core registers at SS, within half a
-buffer. A memory's clock pin loads
-as much as a leaf of registers, so each register file and SRAM has a leaf
-buffer of its own. It is driven from the net above the leaf of the nearest
-ungated register, so that the memory and the registers around it see the
-same arrival.
+``clk`` enters at the middle of the west edge, beside the ingress pins
+(y = 193.6 um, T7). The top's tree feeds the top's registers, the four
+replication-table macros and the clock pins of the four lanes, and each lane
+has its own tree. Both trees have a ``BUFx24_ASAP7_75t_L`` root and
+``BUFx12_ASAP7_75t_L`` buffers below it, and the tree builder clusters sinks
+within a diameter of 25 um, at the top with at most 20 sinks a leaf. The
+builder still left leaves at the top whose registers spread over up to 67 um
+(T6). After the tree, such a leaf is cut at its widest gaps until each part
+fits the 25 um, and every part but the first gets a copy of the leaf buffer,
+driven from the same net and placed at the centroid of its registers. T7 cut
+16 leaves and added 18 buffers.
+
+A memory's clock pin loads as much as a leaf of registers, so each register
+file and SRAM has a leaf buffer of its own. It is driven from the net above
+the leaf of the nearest ungated register, so that the memory and the
+registers around it see the same arrival. The buffer is placed across the
+nearest pair of M5 supply straps that lies over rows, so that its rails meet
+the via stacks at the buffer (L6, T7). In L5 the lane's worst ``VSS`` drop
+lay at such a buffer, at the far end of a short row between two payload
+slices and 3.3 um from the only M5 pair over those rows.
+
+The top's tree is balanced so that the lanes' registers and the top
+registers that exchange data with the lanes (the boundary registers) see the
+same arrival. A lane's clock pin is therefore reached earlier than a top
+register by the lane's own insertion delay, which the lane's slow view
+carries. The tree builder matches the lane pins to it only coarsely, so once
+the tree is built each lane pin gets a chain of ``BUFx12_ASAP7_75t_L``
+buffers in LVT. Buffers are added until the pin's arrival plus the lane's
+insertion delay reaches the mean arrival at the boundary registers at SS on
+placement estimates, within half the last buffer's delay. In T7 the boundary
+registers stood at 549.1 ps and the lane's tree at 326.5 ps, and six buffers
+were added.
+
+After routing, a balance stage times the hierarchy flat at SS with the lane's
+routed netlist and parasitics. It steps the chain buffers one flavour at a
+time, towards RVT to delay a lane and towards SLVT to speed it up, and keeps
+each step that brings the lane's mean register arrival nearer the boundary
+registers'. A flavour swap keeps the footprint, so the routing stands. The
+chains of T7, timed with L5, are given in the following table, in ps at SS,
+against 535.1 ps at the 1,862 boundary registers.
+
+=========== ======= ============ ================= ================ ==========
+Lane        Buffers Pin, placed  Registers before  Registers after  Flavour
+=========== ======= ============ ================= ================ ==========
+``u_lane0`` 1       238.9        509.3             519.4            RVT
+``u_lane1`` 2       234.3        514.4             534.0            RVT
+``u_lane2`` 1       222.7        485.5             497.5            RVT
+``u_lane3`` 2       244.0        517.0             536.7            RVT
+=========== ======= ============ ================= ================ ==========
+
+Routing left the lanes 18 to 50 ps early, which chains of one or two buffers
+cannot fully make up, so ``u_lane2`` stays 37.6 ps ahead of the boundary
+registers. The measured trees are given in the following table, in ps, from
+the sign-off runs.
+
+======= ============ ========= ============== ========= =====
+Level   Latency, SS  Skew, SS  Port skew, SS  Slew, TT  Run
+======= ============ ========= ============== ========= =====
+Lane    302.6        78.7      36.7           49.5      L6
+Top     508.0        57.8      23.4           27.5      T7
+======= ============ ========= ============== ========= =====
 
 ``pclk`` enters on the north edge above the top column and clocks only the APB
 side, so its tree is small. It is asynchronous to ``clk``.
@@ -558,14 +604,36 @@ the nine ``clk`` chains are of equal length, and no ``clk`` chain may be longer
 than 1.1 times their mean. The segments take the registers at the north end of
 the top column, next to the scan ports, and chain 8 takes the rest. Each chain
 therefore ends on a register of the top near its ``scan_out`` pin, which keeps
-the functional-mode output path short. Flops are swapped and chains stitched by location
-with the project's own OpenDB script, since ``scan_replace`` fails on ASAP7.
+the functional-mode output path short. Flops are swapped and chains stitched
+by location with the project's own OpenDB script, since ``scan_replace``
+fails on ASAP7.
 Every register that is scanned has a synchronous reset or none, because no
 ASAP7 scan flop has an asynchronous reset. No chain ends on the first stage of
 a synchroniser. The scan ports are declared in the RTL with their outputs tied
 low, are rewired by the scan step, and are listed under ``[[inserted]]`` in the
 sign-off configurations. The links between lanes are checked for hold in the
 flat timing run of mode ``shift``.
+
+The chains as built are given in the following table. The top's segments are
+sized from the lane chain lengths that the lane's views give, so T7, built on
+L5's views, counts L5's lanes.
+
+========= ================================== ================= ===========
+Chain     Flops in the lanes                 Flops of the top  Run
+========= ================================== ================= ===========
+0 to 7    4 x 520 or 4 x 521 (2,080 or       266 or 262        T7, L5
+          2,084)
+8         none                               2,345             T7
+9         none                               87                T7
+All       16,652                             4,548             T7, L5
+========= ================================== ================= ===========
+
+Every ``clk`` chain holds 2,345 or 2,346 flops, 1.00 times their mean, and
+the ten chains 21,200. In L6 each of the lane's eight chains holds 521 or
+522 flops. In T7 the last flop of each segment drives its ``scan_out`` pin
+through buffers that placement had put on the former path from ``u_lane3``.
+Since commit 1284bfa, after T7, the stitch removes those buffers and places
+a new port buffer.
 
 10. Floorplan
 =============
@@ -601,6 +669,28 @@ Egress buffers per lane   256 + 32 + 1 + 1 + 1               291
 The strip is about 3 um wide. A lane's span of it holds 322 rows, so each of
 the lane's 291 egress buffers sits in a row beside its pin.
 
+The outline was fixed at RTL freeze (commit 76be4ee). The block as built is
+given in the following table, in um from the die's south-west corner.
+
+========================= ========================================= =====
+Item                      As built                                  Run
+========================= ========================================= =====
+Die                       281.394 x 365.850, 1.300 times taller     T7
+                          than wide
+Core                      279.234 x 361.530 at (1.080, 2.160)       T7
+Top column                x = 1.080 to 65.610, 64.53 wide           T7
+Lanes                     x = 65.610 to 277.290, 211.68 x 86.40     T7
+                          each
+Lane south edges          277.056, 185.472, 93.888 and 2.304 for    T7
+                          ``u_lane0`` to ``u_lane3``
+Channels between lanes    5.184, without rows or cells              T7
+Egress buffer strip       x = 277.290 to 280.314, 3.02 wide         T7
+Margins at the die edge   2.304 south and 2.394 north of the lanes  T7
+========================= ========================================= =====
+
+The column takes what the lanes and the strip leave of the core's width,
+279.234 - 211.680 - 3.024 = 64.53 um, against the first cut's 47 um.
+
 10.2 Lane
 ---------
 
@@ -625,31 +715,89 @@ Corridor between rows     87 - 42.0 - 33.6                   11.4 um
 Macro-free east end       230 - 150                          80 um
 ========================= ================================== ================
 
-The six segment-list macros sit against the south edge in three pairs, from
-about x = 15 um to about x = 150 um. The two macros of a pair face each other
-across a 10 um channel, the western one mirrored about its vertical axis, so
-that the pins of both face the channel. The row takes 130.3 um of the 135 um,
-which leaves about 2.3 um between pairs. The four payload-buffer register files
-sit against the north edge at the west end, in two facing pairs above the first
-segment-list pair. The corridor between the two rows is 11.4 um high. The
-correction, scheduler and header logic fill the north half east of the register
-files. The rotator and the egress registers take the last 80 um, which holds no
-macro.
+The first placement on that core (L0) came out at 43.6%, so the core was
+redrawn to 209.52 x 82.08 um, 304 rows, keeping every macro where the first
+cut puts it. The row count is a multiple of 8 so that the macros' M4 pins land
+on tracks when the macros are flush with either core edge. The lane as built
+is given in the following table, in um from the lane's south-west corner.
+
+========================= ========================================= =====
+Item                      As built                                  Run
+========================= ========================================= =====
+Die                       211.68 x 86.40                            L6
+Core                      209.52 x 82.08 at (1.08, 2.16), 304 rows  L6
+Utilisation               52.19%                                    L6
+Segment-list row          x = 16.092 to 146.482, y = 2.160 to       L6
+                          44.160
+Register-file row         x = 16.092 to 69.542, y = 50.640 to       L6
+                          84.240
+Channel within a pair     10.0                                      L6
+Corridor between rows     6.48                                      L6
+Macro-free east end       x = 146.482 to 210.600, 64.1 wide         L6
+========================= ========================================= =====
+
+The macros stand at the positions given in the following table, the lower
+left corner of each placed macro (L6). Each instance ends in
+``.u_sram/u_macro``.
+
+============================ ====================== ====== ======== ========
+Instance                     Macro                  Orient x        y
+============================ ====================== ====== ======== ========
+``u_table/g_word[0]``        ``fakeram_256x64``     MY     16.092   2.160
+``u_table/g_word[1]``        ``fakeram_256x64``     R0     42.822   2.160
+``u_table/g_word[2]``        ``fakeram_256x64``     MY     59.562   2.160
+``u_table/g_word[3]``        ``fakeram_256x64``     R0     86.292   2.160
+``u_table/g_word[4]``        ``fakeram_256x64``     MY     103.032  2.160
+``u_table/g_word[5]``        ``fakeram_256x64``     R0     129.762  2.160
+``u_buffer/g_slice[0]``      ``fakeregfile_128x64`` MY     16.092   50.640
+``u_buffer/g_slice[1]``      ``fakeregfile_128x64`` R0     34.452   50.640
+``u_buffer/g_slice[2]``      ``fakeregfile_128x64`` MY     42.822   50.640
+``u_buffer/g_slice[3]``      ``fakeregfile_128x64`` R0     61.182   50.640
+============================ ====================== ====== ======== ========
+
+The six segment-list macros sit against the south edge in three pairs, 15 um
+from the core's west edge. The two macros of a pair face each other across a
+10 um channel, the western one mirrored about its vertical axis (``MY``), so
+that the pins of both face the channel. The pairs stand next to each other,
+at most 0.02 um apart. The four payload-buffer register files sit against the
+north edge at the west end, in two facing pairs of the same kind. The
+correction, scheduler and header logic fill the north half east of the
+register files. The rotator and the egress registers take the last 64.1 um,
+which holds no macro.
 
 Macros are flush with the core's north or south edge. None is rotated, because
 their pins are on M4, which is horizontal. Their LEFs obstruct only M1 to M4,
-so the west-edge buses cross the macros on M5 and M6. Soft blockages keep cells
-out of the mouths of the macro channels.
+so the west-edge buses cross the macros on M5 and M6. Rows stop 2 um from
+every macro, and soft blockages reaching 3 um either side of the macro edge
+keep cells out of the mouths of the macro channels.
 
 10.3 Top column
 ---------------
 
 The four replication-table macros sit against the west edge of the column, one
 bank north and one south of the ingress pins, mirrored so that their pins face
-east. The ingress register and the broadcast's centre register sit between the
-banks at the middle of the edge, and the broadcast fans out north and south
-along the column to the register at each lane's mouth. The APB side and the
-reset synchronisers sit at the column's north end, under the APB and test pins.
+east. Each bank stacks its two macros a whole number of 2.16 um row steps
+apart, at least one step more than their height, which gives a pitch of
+45.36 um and a gap of 3.36 um (T7). The 3.0 um row halo leaves the gap without
+rows. In T6 the macros of a bank abutted, the upper macro's lowest M4 pin lay
+48 nm above the lower macro's M4 obstruction, and its wire broke the spacing
+rule. The macros stand at the positions given in the following table, in um
+from the die's south-west corner (T7).
+
+================================== ====== ======== ===================
+Instance                           Orient x        y
+================================== ====== ======== ===================
+``u_rep_table/g_macro[1]``         MY     1.080    244.080 to 286.080
+``u_rep_table/g_macro[0]``         MY     1.080    198.720 to 240.720
+``u_rep_table/g_macro[2]``         MY     1.080    124.320 to 166.320
+``u_rep_table/g_macro[3]``         MY     1.080    78.960 to 120.960
+================================== ====== ======== ===================
+
+The ingress pins lie between the banks, from y = 169.0 to 196.9 um (T7). The
+ingress register and the broadcast's centre register sit between the banks at
+the middle of the edge, and the broadcast fans out north and south along the
+column to the register at each lane's mouth. The APB side and the reset
+synchronisers sit at the column's north end, under the APB and test pins.
 The pins of every edge are listed in the integration notes, section 3.
 
 10.4 Layers and power grid
@@ -662,32 +810,56 @@ Level  Signal wires  Pins                             Supply
 ====== ============= ================================ ========================
 Lane   M2 to M6      M4 and M6 horizontal, M5         M1 and M2 rails, M5 and
                      vertical                         M6 straps, pins on M6
-Top    M2 to M7      M4 and M6 horizontal, M7         M7 straps, M8 and M9
-                     vertical                         mesh
+Top    M2 to M7      M4 and M6 horizontal, M5 and     M1 and M2 rails, M5 to
+                     M7 vertical                      M9 straps, pins on M9
 ====== ============= ================================ ========================
 
 The top's M7 straps join the lanes' M6 supply pins. The M8 and M9 mesh is fed
-at bump points 50 um apart on each rail, on every fourth strap of the rail. The
-top's straps are given in the following table (widths and pitches in um, the
-pitch from one VDD and VSS pair to the next).
+at bump points 50 um apart on each rail, on every fourth strap of the rail.
+The grids as built are given in the following table (widths and pitches in
+um, the pitch from one VDD and VSS pair to the next). The lane's is that of
+L6 and the top's that of T7.
 
-===== =========== ======= ======= =======================================
-Layer Direction   Width   Pitch   Placement
-===== =========== ======= ======= =======================================
-M7    vertical    0.544   5.4     One pair on the lanes' centre line
-M8    horizontal  2.0     12.5    Over the whole die
-M9    vertical    2.0     12.5    Bumps on every fourth pair
-===== =========== ======= ======= =======================================
+====== ====== =========== ======= ======= ==========================================
+Level  Layer  Direction   Width   Pitch   Placement
+====== ====== =========== ======= ======= ==========================================
+Lane   M1     along rows  0.018   0.54    Rails on the cell rows
+Lane   M2     along rows  0.018   0.54    Rails on the cell rows
+Lane   M5     vertical    0.12    5.4     Whole core, over the macros' M4 supply
+                                          bars
+Lane   M6     horizontal  0.288   5.4     Whole core, supply pins (16 a rail)
+Top    M1     along rows  0.018   0.54    Rails on the cell rows
+Top    M2     along rows  0.018   0.54    Rails on the cell rows
+Top    M5     vertical    0.12    5.4     Column and strip, 0.54 um clear of the
+                                          lanes
+Top    M6     horizontal  0.288   5.4     Column and strip, 0.54 um clear of the
+                                          lanes
+Top    M7     vertical    0.544   5.4     Whole die, a pair on each lane's centre
+                                          line, joined to the lanes' M6 pins
+Top    M8     horizontal  2.0     12.5    Whole die
+Top    M9     vertical    2.0     12.5    Whole die, supply pins (22 a rail),
+                                          bumps on every fourth pair
+====== ====== =========== ======= ======= ==========================================
 
 Static drop analysis at the top draws each lane's current at the middle of
 every one of its M6 supply pins, so one M7 pair straddles the lanes' vertical
-centre line. The top's M5 and M6 straps stop 0.54 um short of the lanes, whose
-edge strips their obstructions leave open.
+centre line, which all four lanes share. The lanes' macro grid at the top has
+a halo of 0.54 um, so the top's M5 and M6 straps stop 0.54 um short of the
+lanes, whose edge strips their obstructions leave open. Straps there met the
+lanes' own M5 and M6 and shorted VDD to VSS in T5. The memories take their
+supply from M4 bars across their whole width, which the M5 straps passing
+over them reach. Their macro grid has a 2 um halo in the lane and a 0.54 um
+halo at the top. M7 is limited to 0.544 um by the kit's width table, and M8
+and M9 to 2.0 um.
 
-The static IR-drop limit of 3% per
-rail is divided between the levels, since their drops add. A lane is allowed
-1.0% and the top 2.0%, which at the typical supply of 0.70 V is 7 mV and 14 mV.
-Each macro counts at its budget of section 6.3.
+The static IR-drop limit of 3% per rail is divided between the levels, since
+their drops add. A lane is allowed 1.0% and the top 2.0%, which at the typical
+supply of 0.70 V is 7 mV and 14 mV. Each macro counts at its budget of section
+6.3, so the measured drops are estimates. The lane's drop is 0.47% on VSS and
+0.54% on VDD (L6). The top's is 1.68% on VSS and 1.66% on VDD with the lanes'
+current (T6). T7's sign-off run read 0.52% at most, but it left the lanes'
+current out, since no lane run had judged the GDS of L5 on which T7 was built,
+so that figure covers the top's own cells alone and does not replace T6's.
 
 11. Timing budgets
 ==================

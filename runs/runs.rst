@@ -568,7 +568,7 @@ placed across the nearest M5 pair over rows (``flow/common/cts_post.tcl``)::
 
     cts_post: clkbuf_memory_1 for u_buffer/g_slice\[1\].u_sram/u_macro at x 28.044, pin at x 34.000
 
-The drop fell from 1.02% to 0.54% (3.7 mV), with the M5 pitch unchanged.
+The VSS drop fell from 1.02% to 0.47% (3.3 mV), and VDD from 0.99% to 0.54% (3.7 mV), with the M5 pitch unchanged.
 
 *Flow.* The tree added 2,466 hold buffers, global routing 167 more, and
 detailed routing took 74 minutes on 6 threads (1,196 violations after the
@@ -596,11 +596,11 @@ Figure (sign-off)               L5               L6
 Registers unmatched (``rtl``)   987              0
 Setup WNS, SS                   +10.7 ps         +10.3 ps
 Hold WNS, FF                    +0.7 ps          -14.6 ps
-IR drop, VSS                    1.02%            0.54%
+IR drop, VSS and VDD            1.02%, 0.99%     0.47%, 0.54%
 Clock slew, TT                  43.3 ps          49.5 ps
 Port skew                       32.8 ps          36.7 ps
 Power at the workload           24.75 mW         24.71 mW
-Placed instances                24,600           23,906
+Instances, fill and decap aside 27,855           27,161
 Utilisation                     52.48%           52.19%
 =============================== ================ ================
 
@@ -715,3 +715,28 @@ lane's flow through placement, the early runs and the own checks
 with an empty home folder passed ``.ci/run`` in 1,244 s (20.7 minutes),
 beside an 8-thread lane run on the same 15 cores. Clean runs had taken 24 to
 30 minutes with the parts in series.
+
+2.16 Lane bench and the surviving lane mutants
+----------------------------------------------
+
+The lane's sign-off configuration runs a bench of its own on the lane's
+ports (``tb/mre_lane_tb.sv``, five runs of 1,500 to 3,400 cycles) beside the
+top's bench. It kills mutant 107: a raw write to word 6 or 7 must do nothing
+(Furling-MRE Interface Specification, section 7.3) and must not delay a
+lookup, and the mutant delayed it by one cycle. Mutants 3 and 23 sat in the
+segment-list corrector's comparators for data positions 47 (word 4) and 41
+(word 1); the top's secded run now plants a single error at every data bit
+of every word and kills both. With both benches the lane kills 29 of 30 and
+19 of 20 (18 of 20 by the top's bench alone, which is what a release
+counts).
+
+Two survive. Mutant 97 loads ``ta_rdata`` and ``ta_rstat`` on every cycle
+instead of only on a read; at every read acknowledge both versions hold the
+same value, and the interface specification (section 9) defines these
+outputs only with ``ta_ack``. Mutant 5 inverts the reset value of
+``broadcast_valid``: after reset the buffer rewrites the last beat it
+received and its written end moves past it. Every beat is written again
+before it is read, because the top sends a request only after its packet's
+first beat is written (section 9), so the ports differ only for a request
+that comes before its first beat, which the interface excludes. Neither is
+an equivalent mutant, and neither is claimed as one.

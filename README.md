@@ -39,7 +39,7 @@ typical-only views and is an estimate.
 | Packet interval, 8 branches, 256 bytes | at most 24 cycles | 24.00 | bench, fcf2632 |
 | Lane setup and hold, SS and FF, both modes | 943 ps (shift 10 ns), no negative slack | setup +10.3 ps at SS; hold -14.6 ps at FF on 226 input paths, listed open | L6, 1a9108f |
 | Lane RTL comparison | every register proved or matched | passes: 0 unmatched, 11 of 13,923 points on random runs (987 unmatched in L5) | L6, 1a9108f |
-| Lane static IR drop | at most 1% (block share) | VSS 0.54% (3.7 mV), was 1.02% in L5 (estimate) | L6, 1a9108f |
+| Lane static IR drop | at most 1% (block share) | VSS 0.47% and VDD 0.54% (3.7 mV), VSS was 1.02% in L5 (estimate) | L6, 1a9108f |
 | Lane routing, DRC, LVS (traced) | clean | 0 router and 0 DRC violations; traced LVS passes; the kit has no antenna rules | L6, 1a9108f |
 | Lane power at the workload, TT | none set | 24.71 mW, 19.15 mW of it the memories at their budgets (estimate) | L6, 1a9108f |
 | Lane clock | port registers within 30 ps or 5% of the mean; slew at most 60 ps at TT | latency 303 ps at SS, skew 79 ps, port skew 36.7 ps (limit 47 ps), slew 49.5 ps | L6, 1a9108f |
