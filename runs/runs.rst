@@ -706,6 +706,40 @@ Buffers (BUF)                   8,558            4,536
 SLVT share                      2.5%             0.3%
 =============================== ================ ================
 
+2.17 L7: lane with the flow's input hold margin
+-----------------------------------------------
+
+The lane was rebuilt from synthesis with the flow's 25 ps input hold margin
+(c6b6300, ``make lane-abstract LANE_CORES=8``). The tree added 2,846 hold
+buffers (2,466 in L6) and global routing 192, and detailed routing took 63
+minutes on 8 threads to 0 violations. Its sign-off run met hold on every
+input and missed hold at FF on three memory inputs::
+
+    fail hold/func/FF: -0.003986 ns (at least 0), u_table/staging[145]$_SDFFE_PP0P_/QN to u_table/g_word[2].u_sram/u_macro/wd_in[17]; 3 of 9118 endpoints miss, by 0.009397 ns in all
+
+The memory's clock came from ``clkbuf_memory_6`` with 68 ps of delay at FF,
+against about 20 ps for a register leaf, since the buffer now sits across an
+M5 supply pair a few um from the memory and drives two memory clock pins.
+The gates between the flop and the memory pin were already RVT. In a
+session on the routed lane, the memory leaf buffers in SLVT met hold at FF
+(+0.7 ps) with setup at SS unchanged (24.9 against 24.8 ps there). The
+repair of the routed database now sets them to SLVT first (a flavour swap,
+wires kept), and L7's final stage was rerun with it (L7b).
+
+L7B_RESULT
+
+2.18 Attempt: lane clock buffers added on the routed top
+--------------------------------------------------------
+
+To make up the lanes' early clocks in T7, a scripted session on T7's filled
+database removed the fillers, added two BUFx12 buffers in front of
+``u_lane2/clk`` and one in front of ``u_lane0/clk``, legalised them, routed
+the changed nets incrementally and ran the detailed router. The router's
+first pass left 172 violations after 28 minutes, and the run was stopped
+after 58 minutes in its second pass, to leave the machine to L7. A routed
+balance that adds buffers needs the changed nets' wires alone rerouted, or
+the balance done at global routing, before the detailed route.
+
 2.15 Continuous integration time
 --------------------------------
 

@@ -79,6 +79,17 @@ if {[info exists ::env(ECO_EARLIER_SWAPS)]} {
     source $::env(RESULTS_DIR)/$::env(ECO_EARLIER_SWAPS)
 }
 
+# Memory leaf buffers in SLVT. Placed across a supply strap, a few um from
+# the memory, they clocked L7's memories late enough at FF that three memory
+# inputs missed hold by up to 4 ps, with the gates between already in RVT.
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_memory_* [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {[string match *_L $master]} {
+        replace_cell [$inst getName] [string range $master 0 end-1]SL
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Setup: faster flavours along the failing paths
 # ----------------------------------------------------------------------------
