@@ -178,11 +178,16 @@ top-place: top-floorplan
 
 TOP_ROUTE_SETTINGS := flow/mre/synth.mk flow/mre/floorplan.mk flow/mre/place.mk flow/mre/cts.mk flow/mre/route.mk
 
-top-cts: top-place
+# The tree stage ends with the lane clock chains balanced flat on a global
+# route, with the lanes' routed netlist and parasitics (grt_balance.tcl)
+top-cts: top-place lane-final
 	$(STAGE) $(TOP_STAMPS)/cts.hash $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_ROUTE_SETTINGS) \
-	    flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/mre/cts_post.tcl flow/mre/lane_tree.tcl constraints/mre.func.sdc \
-	    $(LANE_RESULTS)/mre_lane_slow.lib -- \
-	    $(TOP_ORFS) do-cts
+	    flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/mre/cts_post.tcl flow/mre/lane_tree.tcl flow/mre/lane_chain.tcl \
+	    constraints/mre.func.sdc \
+	    $(LANE_RESULTS)/mre_lane_slow.lib $(LANE_RESULTS)/mre_lane_tree.txt \
+	    flow/mre/grt_balance.tcl flow/mre/balance_flat.tcl $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef -- \
+	    bash -c '$(TOP_ORFS) do-cts && \
+	             $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mre/grt_balance.tcl RUN_LOG_NAME_STEM=4_2_balance'
 
 top-grt: top-cts
 	$(STAGE) $(TOP_STAMPS)/grt.hash $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_ROUTE_SETTINGS) -- \

@@ -33,6 +33,8 @@ T5    mre      f7aa8d5   sign-off       -87.5   -504.8   -84.2  0          2 DRT
 T6    mre      b750f76   sign-off       +7.1    0        +2.5   0          2 DRT 100,951 core
 L6    mre_lane 1a9108f   sign-off       +10.3   0        -14.6  0          0     17,198 core
 T7    mre      e10d16d   sign-off       +10.7   0        +5.8   0          0     100,951 core
+L7    mre_lane c6b6300   sign-off       +24.9   0        -4.0   0          0     17,198 core
+L7b   mre_lane f5546fe   final stage    n/a     n/a      n/a    n/a        n/a   17,198 core
 ===== ======== ========= ============== ======= ======== ====== ========== ===== ===========
 
 2. Records
@@ -706,7 +708,7 @@ Buffers (BUF)                   8,558            4,536
 SLVT share                      2.5%             0.3%
 =============================== ================ ================
 
-2.17 L7: lane with the flow's input hold margin
+2.15 L7: lane with the flow's input hold margin
 -----------------------------------------------
 
 The lane was rebuilt from synthesis with the flow's 25 ps input hold margin
@@ -726,9 +728,11 @@ session on the routed lane, the memory leaf buffers in SLVT met hold at FF
 repair of the routed database now sets them to SLVT first (a flavour swap,
 wires kept), and L7's final stage was rerun with it (L7b).
 
-L7B_RESULT
+L7b's sign-off run did not finish: the machine was shut down during it,
+and the build folder with L7's databases was lost. The memory leaf buffers
+in SLVT are judged in the next lane run from a clean build (L8).
 
-2.18 Attempt: lane clock buffers added on the routed top
+2.16 Attempt: lane clock buffers added on the routed top
 --------------------------------------------------------
 
 To make up the lanes' early clocks in T7, a scripted session on T7's filled
@@ -740,7 +744,7 @@ after 58 minutes in its second pass, to leave the machine to L7. A routed
 balance that adds buffers needs the changed nets' wires alone rerouted, or
 the balance done at global routing, before the detailed route.
 
-2.15 Continuous integration time
+2.17 Continuous integration time
 --------------------------------
 
 ``make ci`` now runs the bench, coverage and mutants at the top beside the
@@ -750,7 +754,7 @@ with an empty home folder passed ``.ci/run`` in 1,244 s (20.7 minutes),
 beside an 8-thread lane run on the same 15 cores. Clean runs had taken 24 to
 30 minutes with the parts in series.
 
-2.16 Lane bench and the surviving lane mutants
+2.18 Lane bench and the surviving lane mutants
 ----------------------------------------------
 
 The lane's sign-off configuration runs a bench of its own on the lane's

@@ -6,7 +6,9 @@
 # chain changes flavour, one buffer at a time, until the lane's registers
 # meet the top registers that exchange data with the lanes, in late arrival
 # at SS. A flavour swap keeps the footprint, so the wires stand. The swaps
-# go to BALANCE_SWAPS, which the repair session applies first.
+# go to BALANCE_SWAPS, which the repair session applies first. With
+# BALANCE_OFFSETS set, the session only writes each lane's offset there,
+# for the balance at global routing.
 set root [file normalize [file join [file dirname [info script]] ../..]]
 source [file join $root scripts/kit.tcl]
 
@@ -75,6 +77,24 @@ foreach cell [concat [get_fanin -to $boundary_in -startpoints_only -only_cells] 
 }
 set target [::mean_arrival [dict values $partners]]
 puts [format "balance: %d top registers at the lane boundary, clocked at %.1f ps" [dict size $partners] $target]
+
+# ----------------------------------------------------------------------------
+# At global routing: each lane's offset alone
+# ----------------------------------------------------------------------------
+# grt_balance.tcl reads the offsets and changes the chains' lengths, before
+# the detailed route. The offset is the boundary registers' arrival less
+# the lane registers' mean; a positive one means the lane is early.
+if {[info exists ::env(BALANCE_OFFSETS)]} {
+    set channel [open $::env(BALANCE_OFFSETS) w]
+    puts $channel "# Written by flow/mre/balance_flat.tcl: target less the lane registers' mean arrival, ps"
+    foreach lane $lanes {
+        set mean [::mean_arrival [dict get $registers [string map {/ {}} $lane]]]
+        puts $channel [format "%s %.2f" $lane [expr {$target - $mean}]]
+        puts [format "balance: %s registers at %.1f ps, offset %+.1f ps" $lane $mean [expr {$target - $mean}]]
+    }
+    close $channel
+    exit 0
+}
 
 # ----------------------------------------------------------------------------
 # Flavour steps on each lane's buffer chain

@@ -145,9 +145,11 @@ proc ::mre_boundary_register_arrival {} {
 set core_arrival [::mre_boundary_register_arrival]
 puts [format "cts_post: boundary registers at %.1f ps, lane clock tree %.1f ps" $core_arrival $lane_tree]
 
-# The chain is built in LVT, so that the routed balance can step each buffer
-# one flavour slower or faster.
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+# The chain is built in SLVT, the fastest flavour, so that it takes more
+# buffers for its delay and the routed balance can step each of them two
+# flavours slower. On T7, built in LVT, routing left all four lanes 18 to
+# 50 ps early, and chains of one or two buffers had too little range.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set count 0
 set lanes {}
 foreach inst [$block getInsts] {
@@ -155,38 +157,15 @@ foreach inst [$block getInsts] {
         lappend lanes [$inst getName]
     }
 }
-proc ::chain_length {iterm} {
-    set buffers {}
-    while 1 {
-        set driver ""
-        foreach other [[$iterm getNet] getITerms] {
-            if {[$other isOutputSignal]} {
-                set driver [$other getInst]
-            }
-        }
-        if {$driver eq "" || ![string match clkbuf_lane_* [$driver getName]]} break
-        lappend buffers $driver
-        set iterm [$driver findITerm A]
-    }
-    return $buffers
-}
+source [file join [file dirname [info script]] lane_chain.tcl]
 
 foreach lane [lsort $lanes] {
     set iterm [[$block findInst $lane] findITerm clk]
-    lassign [$iterm getAvgXY] found x y
+    set origin  [::net_source_xy [$iterm getNet]]
     set arrival [get_property [get_pins $lane/clk] arrival_max_rise]
     set step 0.0
     while {$core_arrival - ($arrival + $lane_tree) > $step / 2} {
-        set source [$iterm getNet]
-        set buffer [odb::dbInst_create $block $buffer_master clkbuf_lane_$count]
-        set net    [odb::dbNet_create $block clknet_lane_$count]
-        $net setSigType CLOCK
-        $iterm disconnect
-        [$buffer findITerm A] connect $source
-        [$buffer findITerm Y] connect $net
-        $iterm connect $net
-        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-        $buffer setPlacementStatus PLACED
+        ::chain_add $block $iterm $buffer_master
         incr count
 
         estimate_parasitics -placement
@@ -195,11 +174,13 @@ foreach lane [lsort $lanes] {
         # The first buffer can speed the pin up, since it takes the long
         # wire's load off the tree. The next ones delay it.
         set step [expr {max($arrival - $previous, 0.0)}]
-        if {[llength [::chain_length $iterm]] > 8} {
-            error "cts_post: eight buffers in front of $lane/clk left it early"
+        if {[llength [::chain_length $iterm]] > 12} {
+            error "cts_post: twelve buffers in front of $lane/clk left it early"
         }
     }
-    puts [format "cts_post: %s clock pin at %.1f ps, registers at %.1f ps" $lane $arrival [expr {$arrival + $lane_tree}]]
+    puts [format "cts_post: %s clock pin at %.1f ps, registers at %.1f ps, chain of %d from (%.1f, %.1f) um" \
+        $lane $arrival [expr {$arrival + $lane_tree}] [llength [::chain_length $iterm]] \
+        [expr {[lindex $origin 0] / double($dbu)}] [expr {[lindex $origin 1] / double($dbu)}]]
 }
 puts "cts_post: $count lane clock buffers"
 

@@ -1,9 +1,11 @@
 # ============================================================================
-# lane_tree.tcl : lane clock-tree delay from the slow view
+# lane_tree.tcl : lane clock-tree delay from the slow view's session
 # ============================================================================
-# The view's max_clock_tree_path is written without derates, so the late
-# derate of the top's constraints is applied here, as flat timing applies it
-# to the lane's own tree.
+# The lane's abstract writes the mean clock arrival at its registers at SS,
+# without derates (mre_lane_tree.txt beside the slow view). The late derate
+# of the top's constraints is applied here, as flat timing applies it to
+# the lane's own tree. The view's max_clock_tree_path is not used: it is
+# the lane's latest register, and the top balances the mean.
 proc ::mre_lane_tree {} {
     set lane_lib ""
     foreach library $::env(SLOW_LIB_FILES) {
@@ -14,12 +16,12 @@ proc ::mre_lane_tree {} {
     if {$lane_lib eq ""} {
         error "lane_tree: no slow lane view in SLOW_LIB_FILES"
     }
-    set channel [open $lane_lib r]
+    set tree_file [file join [file dirname $lane_lib] mre_lane_tree.txt]
+    set channel [open $tree_file r]
     set text [read $channel]
     close $channel
-    if {![regexp {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
-              $text -> tree]} {
-        error "lane_tree: no max_clock_tree_path in $lane_lib"
+    if {![regexp {^mean_register_clock_arrival_ps ([0-9.]+) registers [0-9]+\s*$} $text -> tree]} {
+        error "lane_tree: unread $tree_file"
     }
 
     set channel [open $::env(FLOW_SDC) r]

@@ -18,3 +18,9 @@ export PRE_FINAL_REPORT_TCL = $(ROOT)/flow/mre/final_pre.tcl
 
 # Four copies of the one routed lane
 export ADDITIONAL_GDS = $(LANE)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Lane clock chains balanced flat at global routing (grt_balance.tcl)
+# ----------------------------------------------------------------------------
+export BALANCE_LANE_NETLIST = $(LANE)/6_final.v
+export BALANCE_LANE_SPEF    = $(LANE)/6_final.spef

@@ -46,6 +46,26 @@ write_timing_model -library_name mre_lane_$corner -cell_name mre_lane $::env(ABS
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/mre_lane.lef
 
+    # Mean clock arrival at the lane's registers, without derates. The
+    # view's max_clock_tree_path is its latest register, 56 ps after the
+    # mean on one placed lane, and the top balances the mean against its
+    # own registers.
+    set sum   0.0
+    set count 0
+    foreach cell [get_cells -filter "ref_name =~ SDFH*" *] {
+        set arrival [get_property [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] arrival_max_rise]
+        if {$arrival eq ""} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    if {$count == 0} {
+        error "abstract: no register clock arrival"
+    }
+    set channel [open $::env(ABSTRACT_DIR)/mre_lane_tree.txt w]
+    puts $channel [format "mean_register_clock_arrival_ps %.2f registers %d" [expr {$sum / $count}] $count]
+    close $channel
+    puts [format "abstract: mean register clock arrival %.1f ps over %d registers" [expr {$sum / $count}] $count]
+
     # Scan chain lengths, which the top needs to balance its own chains.
     # A chain link may pass hold buffers, beside the flop's own loads.
     proc ::scan_next {net} {
