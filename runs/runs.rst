@@ -35,6 +35,7 @@ L6    mre_lane 1a9108f   sign-off       +10.3   0        -14.6  0          0    
 T7    mre      e10d16d   sign-off       +10.7   0        +5.8   0          0     100,951 core
 L7    mre_lane c6b6300   sign-off       +24.9   0        -4.0   0          0     17,198 core
 L7b   mre_lane f5546fe   final stage    n/a     n/a      n/a    n/a        n/a   17,198 core
+L8    mre_lane f5546fe   sign-off       +24.8   0        +0.7   0          0     17,198 core
 ===== ======== ========= ============== ======= ======== ====== ========== ===== ===========
 
 2. Records
@@ -778,3 +779,57 @@ before it is read, because the top sends a request only after its packet's
 first beat is written (section 9), so the ports differ only for a request
 that comes before its first beat, which the interface excludes. Neither is
 an equivalent mutant, and neither is claimed as one.
+
+2.19 L8: the lane from a clean build, its first SIGNOFF PASS
+-------------------------------------------------------------
+
+The build folder was empty: L8 is the lane's part of a whole ``make
+signoff`` from a fresh clone (``make lane-final LANE_CORES=8`` at f5546fe,
+whose lane inputs are those of the later commits). Its flow repeated L7
+step for step, with the same 2,846 hold buffers at the tree, and its final
+stage set the memory leaf buffers to SLVT (L7b's change). Stage times on 8
+threads: synthesis 1.5 minutes, floorplan 2, placement 9, the tree 3,
+global routing 9, detailed routing 53 and the final stage 5. The repair of
+the routed database read::
+
+    eco: before repair
+    worst slack max 6.32
+    worst slack min -7.40
+    eco: 2 cells set to a faster flavour for setup
+    eco: 2 cells set to a slower flavour for hold
+    eco: after repair
+    worst slack max 10.72
+    worst slack min 0.69
+
+The sign-off run (``signoff run signoff/mre_lane.toml -j 3 --out
+build/signoff/mre_lane_l8``) passed every check::
+
+    PASS  slack        36 of 36 items passed, 616 s
+    PASS  clocks       10 of 10 items passed, 1316 s
+    PASS  ir           2 of 2 items passed, 1550 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mre_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+=============================== ================ ================
+Figure                          L7               L8
+=============================== ================ ================
+Setup WNS, SS                   +24.9 ps         +24.8 ps
+Hold WNS, FF                    -4.0 ps          +0.69 ps
+Hold WNS, TT and SS             n/a              +4.7 ps, +7.2 ps
+Clock latency (SS), skew        n/a              303.6 ps, 79.3 ps
+Port skew (limit 47.2 ps)       n/a              45.2 ps
+Clock slew, TT                  n/a              49.2 ps
+Static drop VDD, VSS            n/a              0.61%, 0.49%
+Power at the workload, TT       n/a              24.77 mW (19.15 in memories)
+Utilisation                     n/a              52.42%
+Wire length                     n/a              271,287 um
+Instances, fill and decap aside n/a              27,558 (24,303 cells, 3,245 taps, 10 macros)
+=============================== ================ ================
+
+The worst hold at FF stays on the memory input of L7
+(``u_table/staging[145]`` to ``u_table/g_word[2].u_sram/u_macro/wd_in[17]``)
+with 0.69 ps to spare. Flat timing at the top reads hold inside a block a
+few ps worse than the block alone, so the flat figures of the top run on
+this lane decide whether that margin holds. Power and drop rest on the
+memories' typical-only views and are estimates. The routed lane is in
+``runs/img/mre_lane_l8_final.png``.
