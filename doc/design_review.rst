@@ -168,3 +168,26 @@ the following table.
 |      |                                                |          | buffer at its centroid, the original moved to  |                              |
 |      |                                                |          | its own part.                                  |                              |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
+| I6   | The tree step took each lane's clock delay     | High     | The lane's abstract writes the mean register   | Flat timing at SS and FF in  |
+|      | from its view's max_clock_tree_path, the       |          | arrival, which the tree step uses. A session   | both modes; top ``clocks``   |
+|      | latest of its registers (378 ps against a      |          | at the end of the tree stage times the         | (slew, port skew) and        |
+|      | mean of 334.5 ps on a placed lane). A flat     |          | globally routed top flat with the lanes' own   | ``slack``; SLVT share        |
+|      | check at global routing showed all four        |          | routed netlist and parasitics, and lengthens   |                              |
+|      | lanes 50 to 68 ps early against the            |          | or shortens each chain. Chains are SLVT and    |                              |
+|      | boundary registers, as routing had on T7.      |          | spread along the tree net, so that the         |                              |
+|      |                                                |          | routed balance can step each buffer two        |                              |
+|      |                                                |          | flavours slower. Review found that the         |                              |
+|      |                                                |          | balance aims at one figure (the mean late      |                              |
+|      |                                                |          | arrival at SS), while the lane's port          |                              |
+|      |                                                |          | registers, FF and both modes, the port skew    |                              |
+|      |                                                |          | and the slew at the lane pin are judged        |                              |
+|      |                                                |          | only by the checks listed beside it.           |                              |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
+| I7   | A memory clock leaf buffer across an M5        | Medium   | The repair of the routed lane sets the         | Lane ``slack`` at SS and FF; |
+|      | supply pair had 68 ps of delay at FF, and      |          | memory leaf buffers to SLVT (footprint and     | flat timing at FF            |
+|      | three memory write-data inputs of the lane     |          | wires kept). The lane then meets hold at FF    |                              |
+|      | missed hold by up to 4 ps (L7).                |          | with 0.69 ps to spare (L8). Review noted that  |                              |
+|      |                                                |          | an earlier memory clock costs setup into       |                              |
+|      |                                                |          | the memories (L8 meets it) and that the        |                              |
+|      |                                                |          | margin is thin for flat timing.                |                              |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
