@@ -47,9 +47,9 @@ if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/mre_lane.lef
 
     # Mean clock arrival at the lane's registers, without derates. The
-    # view's max_clock_tree_path is its latest register, 56 ps after the
-    # mean on one placed lane, and the top balances the mean against its
-    # own registers.
+    # view's max_clock_tree_path is its latest register, 34 ps after the
+    # mean on the routed lane L8, and the top balances the mean against
+    # its own registers.
     set sum   0.0
     set count 0
     foreach cell [get_cells -filter "ref_name =~ SDFH*" *] {
