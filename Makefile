@@ -389,16 +389,17 @@ OWN_CHECKS := check-reset-x check-withdrawn-final check-slvt check-channels chec
               check-cases-final
 
 .PHONY: signoff
-# The two sign-off runs go side by side; the lane's log is shown after the top's
+# The lane's run comes first, since the top's levels check reads its
+# verdict. The top's run and the own checks then go side by side.
 signoff: lane-final top-final
 	failed=0; mkdir -p build/signoff; \
-	signoff run signoff/mre_lane.toml --out build/signoff/mre_lane > build/signoff/mre_lane.log 2>&1 & lane=$$!; \
-	signoff run signoff/mre.toml --out build/signoff/mre || failed=1; \
-	wait $$lane || failed=1; \
-	cat build/signoff/mre_lane.log; \
+	signoff run signoff/mre_lane.toml --out build/signoff/mre_lane || failed=1; \
+	signoff run signoff/mre.toml --out build/signoff/mre > build/signoff/mre.log 2>&1 & top=$$!; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; failed=1; }; \
 	done; \
+	wait $$top || failed=1; \
+	cat build/signoff/mre.log; \
 	exit $$failed
 
 # ============================================================================
