@@ -20,18 +20,18 @@ the APB clock ``pclk`` at 100 MHz, asynchronous to it. The router chip carries
 two engines, each with its own ports, resets and APB address range.
 
 Every figure in these notes names the run that made it, as listed in the
-Furling-MRE Runs. The latest routed lane is L6. The latest routed top is T7,
-which was built and judged on the views and GDS of the earlier lane run L5.
-Figures that rest on the typical-only memory views are estimates. The block
-is not signed off (section 11). Its main figures are given in the following
-table.
+Furling-MRE Runs. The latest routed lane is L8, whose whole sign-off run
+passed. The latest routed top is T7, which was built and judged on the views
+and GDS of the earlier lane run L5. Figures that rest on the typical-only
+memory views are estimates. The block is not signed off (section 11). Its
+main figures are given in the following table.
 
 ====================== ============================================= =========
 Item                   Value                                         Run
 ====================== ============================================= =========
 Die                    281.394 x 365.850 um, fixed at RTL freeze     frozen
 Lane die               211.68 x 86.40 um                             frozen
-Placed instances       137,751 (4 x 27,161 + 29,107 of the top),     L6, T7
+Placed instances       139,339 (4 x 27,558 + 29,107 of the top),     L8, T7
                        taps and macros included, fill and decaps
                        aside
 Memory macros          28 ``fakeram_256x64``, 16                     frozen
@@ -41,7 +41,7 @@ Supply pins            ``VDD`` and ``VSS`` on M9                     frozen
 Setup slack, SS        +10.7 ps                                      T7
 Hold slack, FF         +5.8 ps                                       T7
 Power at the workload  113.1 mW, TT (estimate)                       T6
-Sign-off verdict       SIGNOFF FAIL at both levels                   L6, T7
+Sign-off verdict       Lane SIGNOFF PASS, top SIGNOFF FAIL           L8, T7
 ====================== ============================================= =========
 
 2. Resets
@@ -184,16 +184,30 @@ through a segment of 262 or 266 of the top's flops behind ``u_lane3``, which
 ends near the chain's ``scan_out`` pin. Chain 8 holds the other 2,345 flops of
 the top's core and chain 9 the 87 flops of the APB side (T7). In T7, on L5's
 views, each chain passes 520 or 521 flops in each lane, so that every ``clk``
-chain holds 2,345 or 2,346 flops and the ten chains 21,200. In L6 each lane
+chain holds 2,345 or 2,346 flops and the ten chains 21,200. In L8 each lane
 chain holds 521 or 522 flops.
 
 The top's tree drives its registers, the four replication-table memories and
-the clock pins of the lanes, and each lane has its own tree. A chain of one
-or two ``BUFx12`` buffers in front of each lane's clock pin delays it so that
-the lane's registers are clocked with the top registers that exchange data
-with the lanes. The chains are built in LVT with the tree and stepped to RVT
-after routing, in flat timing with the lane's netlist and parasitics (T7).
-Each memory has a leaf buffer of its own at the register level.
+the clock pins of the lanes, and each lane has its own tree. A chain of
+``BUFx12`` buffers in SLVT (``clkbuf_lane_*``) in front of each lane's clock
+pin delays it so that the lane's registers are clocked with the top registers
+that exchange data with the lanes. The buffers are spread along the net from
+the tree to the pin. The tree step sets each chain against the lane's mean
+register clock arrival at SS times the late derate of 1.05. The lane's
+abstract session writes that mean (276.7 ps in L8). The view's
+``max_clock_tree_path`` (311.1 ps in L8) is not used, because it is the
+latest register and the balance is of the mean. A session at the end of the
+tree stage times the globally routed top flat with the lanes' own routed
+netlist and parasitics, and adds or removes chain buffers. After detailed
+routing the chain buffers' flavours are stepped in flat timing. T7 predates
+these changes. Its chains of one or two buffers were built in LVT and
+stepped to RVT after routing.
+
+Each memory has a leaf buffer of its own at the register level. In the lane
+the repair of the routed database sets these buffers to SLVT, which keeps
+their footprint and wires. In L7 one of them, placed across an M5 supply
+pair, had 68 ps of delay at FF, and three memory write-data inputs missed
+hold by up to 4 ps. L8 meets hold at FF with 0.69 ps to spare.
 
 4.2 Measured insertion delay and skew
 -------------------------------------
@@ -212,8 +226,8 @@ Figure                                           SS             TT      FF      
 ``clk``, port skew (limit 47.2, 5% of a period)  23.4           22.4    21.7           T7
 ``clk``, boundary registers of the top, flat     535.1          not run not run        T7, L5
 ``clk``, mean arrival at lane registers, flat    497.5 to 536.7 not run not run        T7, L5
-``clk``, lane pin to lane registers, mean        302.6          226.5   185.7          L6
-``clk``, port skew inside a lane                 36.7           34.4    32.3           L6
+``clk``, lane pin to lane registers, mean        303.6          227.2   186.3          L8
+``clk``, port skew inside a lane                 45.2           44.1    43.9           L8
 ``pclk``, mean arrival at the APB registers      69.9           52.6    43.1           T7
 ``pclk``, port skew (limit 500)                  2.1            2.3     2.5            T7
 ================================================ ============== ======= ============== ======
@@ -234,8 +248,8 @@ buffers from LVT to RVT, which left ``u_lane2`` 37.6 ps ahead of them and
 T7. On T6's tree they gave 235 to 250 ps at SS and 144 to 159 ps at FF at the
 lanes' clock pins, 316.3 to 331.5 ps at FF at the lanes' registers, and a
 spread of 93.2 ps at SS and 77.3 ps at FF over the top's registers. The
-clock slew at TT reaches 27.5 ps at the top (T7) and 49.5 ps in the lane
-(L6), against a limit of 60 ps.
+clock slew at TT reaches 27.5 ps at the top (T7) and 49.2 ps in the lane
+(L8), against a limit of 60 ps.
 
 5. Port timing and corners
 ==========================
@@ -337,21 +351,21 @@ drops add up to the drop from the bumps to the worst cell. The measured drops
 are estimates, since the memories count at their power budgets. They are
 given in the following table, as a share of 0.70 V.
 
-====== ============ ============================================= ======================================= ======
-Level  Limit        ``VSS``                                       ``VDD``                                 Run
-====== ============ ============================================= ======================================= ======
-Top    2% (14 mV)   1.68% (11.7 mV), in ``u_lane3``               1.66% (11.6 mV), in ``u_lane0``         T6
-Lane   1% (7 mV)    0.47% (3.3 mV), at ``clkbuf_leaf_1_clk_regs`` 0.54% (3.7 mV), at ``clkbuf_memory_3``  L6
-Block  3% (21 mV)   2.15% (15.0 mV)                               2.20% (15.4 mV)                         T6, L6
-====== ============ ============================================= ======================================= ======
+====== ============ ============================================= ============================================ ======
+Level  Limit        ``VSS``                                       ``VDD``                                      Run
+====== ============ ============================================= ============================================ ======
+Top    2% (14 mV)   1.68% (11.7 mV), in ``u_lane3``               1.66% (11.6 mV), in ``u_lane0``              T6
+Lane   1% (7 mV)    0.49% (3.4 mV), at ``clkbuf_leaf_1_clk_regs`` 0.61% (4.2 mV), at ``clkbuf_3_2_0_clk_regs`` L8
+Block  3% (21 mV)   2.17% (15.2 mV)                               2.27% (15.9 mV)                              T6, L8
+====== ============ ============================================= ============================================ ======
 
 The top's figures are T6's, with each lane drawing 24.75 mW (L5). T7's
 sign-off run read 0.51% on ``VSS`` and 0.52% on ``VDD``, but it left the
 lanes' current out, because no lane run had judged L5's GDS with the current
 limits, so those figures cover the top's own cells alone and do not replace
-T6's. The lane's figures are L6's, at 24.71 mW. In L5 the lane's ``VSS`` drop
-was 1.02% at a memory leaf buffer, and L6 places those buffers across an M5
-supply pair.
+T6's. The lane's figures are L8's, at 24.77 mW. In L5 the lane's ``VSS`` drop
+was 1.02% at a memory leaf buffer, and since L6 those buffers are placed
+across an M5 supply pair.
 
 The chip grid must provide the following.
 
@@ -383,9 +397,9 @@ therefore an estimate. The figures are given in the following table.
 =========================================================== ============ =======
 Part                                                        Power        Run
 =========================================================== ============ =======
-Lane logic (internal 3.83 mW, switching 1.86 mW)            5.56 mW      L6
-Lane memories at their budgets (6 x 1.5 mW and 4 x 2.5 mW)  19.15 mW     L6
-Lane                                                        24.71 mW     L6
+Lane logic (internal 3.88 mW, switching 1.87 mW)            5.63 mW      L8
+Lane memories at their budgets (6 x 1.5 mW and 4 x 2.5 mW)  19.15 mW     L8
+Lane                                                        24.77 mW     L8
 Top logic (internal 5.43 mW, switching 2.28 mW)             7.74 mW      T7
 Top memories at their budgets (4 x 1.5 mW)                  6.00 mW      T7
 Top alone                                                   13.74 mW     T7
@@ -396,8 +410,8 @@ The block's figure is T6's. T7's sign-off run measured the top alone, because
 no lane run had judged L5's GDS, on whose views T7 was built, so its 13.74 mW
 leaves the lanes out and does not replace the block's figure. In T6 the top
 alone took 14.07 mW. Leakage is 0.03 mW at the top (T7) and 0.02 mW in each
-lane (L6). The clock network takes 3.42 mW at the top (T7) and 1.96 mW in
-each lane (L6).
+lane (L8). The clock network takes 3.42 mW at the top (T7) and 2.02 mW in
+each lane (L8).
 
 8. Restricted memory set
 ========================
@@ -556,10 +570,9 @@ kept and the source registers are cleared.
 11. Open items
 ==============
 
-The block is not signed off. The lane's whole sign-off run (L6) ends SIGNOFF
-FAIL on hold at FF. Its RTL comparison and IR drop fail only on pending rows
-that no longer fail. The top's (T7) ends SIGNOFF FAIL and is open on the
-sign-off levels. Its clocks and routing fail only on pending rows that no
+The block is not signed off. The lane's whole sign-off run (L8) ends SIGNOFF
+PASS with 29 checks passed. The top's (T7) ends SIGNOFF FAIL and is open on
+the sign-off levels. Its clocks and routing fail only on pending rows that no
 longer fail, and its record fails on figures that leave the lanes out (section
 7). ``make signoff`` has not yet been run whole from a clean checkout. The open
 items are given in the following table.
@@ -567,13 +580,11 @@ items are given in the following table.
 ================================ ============================================================= =======
 Item                             Figure and cause                                              Run
 ================================ ============================================================= =======
-Lane hold at FF                  -14.6 ps on 226 input paths in both modes, worst              L6
-                                 ``bc_data[5]`` to ``broadcast_data[5]``. Sign-off counts
-                                 input budgets from the routed tree's mean arrival (171.9 ps
-                                 at FF), the broadcast registers' leaf clocks them at 226.0
-                                 ps, and the flow's repair timed the inputs from one register
-                                 fixed when the tree was built. The flow now asks 25 ps more
-                                 hold on every input (run L7).
+Lane hold at FF                  Met with +0.69 ps in both modes, worst                        L8
+                                 ``u_table/staging[145]`` to a write-data input of
+                                 ``u_table/g_word[2]``. Flat timing reads hold inside a lane a
+                                 few ps worse than the lane alone, so the flat timing of a top
+                                 built on L8 decides whether this margin holds.
 Top sign-off levels              T7 is built on the views and GDS of L5, which no passing      T7
                                  lane run has judged. The top must be rebuilt on a passing
                                  lane.
@@ -585,7 +596,7 @@ Flat timing                      Setup -5.1 ps at SS at ``scan_out[6]``. The las
                                  two buffers could not make up the 18 to 50 ps by which
                                  routing left the lanes early, and ``u_lane2`` stays 38 ps
                                  ahead of the boundary registers.
-Lane mutants                     Mutants 5 and 97 survive (29 of 30 and 19 of 20 caught,       L6
+Lane mutants                     Mutants 5 and 97 survive (29 of 30 and 19 of 20 caught,       L8
                                  above the limits of 26 and 14). No behaviour that the
                                  Furling-MRE Interface Specification defines shows them.
 Whole run                        ``make signoff`` not yet run from a clean checkout            n/a
@@ -609,8 +620,9 @@ Antennas are not checked, because the kit has no antenna rules. The memory
 views are typical only and without true power, so memory timing, power and
 IR drop are estimates.
 
-L6 closed the lane's RTL comparison and its ``VSS`` drop. T7 closed the top's
-clock slew, the two M4 spacing violations at the replication-table memories,
-flat hold and the balance of the scan chains. The lane's next run (L7) has the
-added input hold, and the top is then to be rebuilt on a passing lane's views
-and GDS, whose figures will replace those of T6, L5 and T7 in these notes.
+L6 closed the lane's RTL comparison and its ``VSS`` drop, and L8 its hold at
+FF, with 25 ps more input hold in the flow's constraints and the memory leaf
+buffers in SLVT. T7 closed the top's clock slew, the two M4 spacing violations
+at the replication-table memories, flat hold and the balance of the scan
+chains. The top is to be rebuilt on a passing lane's views and GDS, whose
+figures will replace those of T6, L5 and T7 in these notes.

@@ -404,29 +404,46 @@ file and SRAM has a leaf buffer of its own. It is driven from the net above
 the leaf of the nearest ungated register, so that the memory and the
 registers around it see the same arrival. The buffer is placed across the
 nearest pair of M5 supply straps that lies over rows, so that its rails meet
-the via stacks at the buffer (L6, T7). In L5 the lane's worst ``VSS`` drop
-lay at such a buffer, at the far end of a short row between two payload
+the via stacks at the buffer (L6, L8, T7). In L5 the lane's worst ``VSS``
+drop lay at such a buffer, at the far end of a short row between two payload
 slices and 3.3 um from the only M5 pair over those rows.
+
+In the lane, the repair of the routed database sets the memory leaf buffers
+to SLVT, a flavour swap that keeps their footprint and wires. In L7 one such
+buffer, placed across an M5 supply pair a few um from its memory, had 68 ps
+of delay at FF, and three memory write-data inputs missed hold by up to 4 ps.
+L8 meets hold at FF with 0.69 ps to spare.
 
 The top's tree is balanced so that the lanes' registers and the top
 registers that exchange data with the lanes (the boundary registers) see the
 same arrival. A lane's clock pin is therefore reached earlier than a top
-register by the lane's own insertion delay, which the lane's slow view
-carries. The tree builder matches the lane pins to it only coarsely, so once
-the tree is built each lane pin gets a chain of ``BUFx12_ASAP7_75t_L``
-buffers in LVT. Buffers are added until the pin's arrival plus the lane's
-insertion delay reaches the mean arrival at the boundary registers at SS on
-placement estimates, within half the last buffer's delay. In T7 the boundary
-registers stood at 549.1 ps and the lane's tree at 326.5 ps, and six buffers
-were added.
+register by the lane's own insertion delay. That delay is the mean clock
+arrival at the lane's registers at SS without derates, which the lane's
+abstract session writes beside its views (276.7 ps in L8), times the late
+derate of 1.05. The view's ``max_clock_tree_path`` (311.1 ps in L8) is not
+used, because it is the latest register and the balance is of the mean. The
+tree builder matches the lane pins to the delay only coarsely, so once the
+tree is built each lane pin gets a chain of ``BUFx12_ASAP7_75t_SL`` buffers
+in SLVT (``clkbuf_lane_*``). Buffers are added until the pin's arrival plus
+the lane's insertion delay reaches the mean arrival at the boundary
+registers at SS on placement estimates, within half the last buffer's delay.
+The buffers of a chain are spread at equal steps along the line from the
+tree's driver to the pin, so that no wire of the chain is long. T7 was built
+before these changes, with the view's latest register and chains in LVT. Its
+boundary registers stood at 549.1 ps and the lane's tree at 326.5 ps, and six
+buffers were added.
 
-After routing, a balance stage times the hierarchy flat at SS with the lane's
-routed netlist and parasitics. It steps the chain buffers one flavour at a
+A session at the end of the tree stage routes the top globally and times it
+flat at SS with the lanes' own routed netlist and parasitics. It adds or
+removes chain buffers until each lane's mean register arrival comes nearest
+the boundary registers'. After detailed routing, a balance stage times the
+hierarchy flat at SS again. It steps the chain buffers one flavour at a
 time, towards RVT to delay a lane and towards SLVT to speed it up, and keeps
 each step that brings the lane's mean register arrival nearer the boundary
-registers'. A flavour swap keeps the footprint, so the routing stands. The
-chains of T7, timed with L5, are given in the following table, in ps at SS,
-against 535.1 ps at the 1,862 boundary registers.
+registers'. A flavour swap keeps the footprint, so the routing stands. A
+chain built in SLVT can therefore be stepped two flavours slower. The chains
+of T7, timed with L5, are given in the following table, in ps at SS, against
+535.1 ps at the 1,862 boundary registers.
 
 =========== ======= ============ ================= ================ ==========
 Lane        Buffers Pin, placed  Registers before  Registers after  Flavour
@@ -437,15 +454,15 @@ Lane        Buffers Pin, placed  Registers before  Registers after  Flavour
 ``u_lane3`` 2       244.0        517.0             536.7            RVT
 =========== ======= ============ ================= ================ ==========
 
-Routing left the lanes 18 to 50 ps early, which chains of one or two buffers
-cannot fully make up, so ``u_lane2`` stays 37.6 ps ahead of the boundary
-registers. The measured trees are given in the following table, in ps, from
-the sign-off runs.
+In T7 routing left the lanes 18 to 50 ps early, which chains of one or two
+LVT buffers could not fully make up, so ``u_lane2`` stayed 37.6 ps ahead of
+the boundary registers. The measured trees are given in the following table,
+in ps, from the sign-off runs.
 
 ======= ============ ========= ============== ========= =====
 Level   Latency, SS  Skew, SS  Port skew, SS  Slew, TT  Run
 ======= ============ ========= ============== ========= =====
-Lane    302.6        78.7      36.7           49.5      L6
+Lane    303.6        79.3      45.2           49.2      L8
 Top     508.0        57.8      23.4           27.5      T7
 ======= ============ ========= ============== ========= =====
 
@@ -629,7 +646,7 @@ All       16,652                             4,548             T7, L5
 ========= ================================== ================= ===========
 
 Every ``clk`` chain holds 2,345 or 2,346 flops, 1.00 times their mean, and
-the ten chains 21,200. In L6 each of the lane's eight chains holds 521 or
+the ten chains 21,200. In L8 each of the lane's eight chains holds 521 or
 522 flops. In T7 the last flop of each segment drives its ``scan_out`` pin
 through buffers that placement had put on the former path from ``u_lane3``.
 Since commit 1284bfa, after T7, the stitch removes those buffers and places
@@ -721,23 +738,23 @@ cut puts it. The row count is a multiple of 8 so that the macros' M4 pins land
 on tracks when the macros are flush with either core edge. The lane as built
 is given in the following table, in um from the lane's south-west corner.
 
-========================= ========================================= =====
+========================= ========================================= ======
 Item                      As built                                  Run
-========================= ========================================= =====
-Die                       211.68 x 86.40                            L6
-Core                      209.52 x 82.08 at (1.08, 2.16), 304 rows  L6
-Utilisation               52.19%                                    L6
-Segment-list row          x = 16.092 to 146.482, y = 2.160 to       L6
+========================= ========================================= ======
+Die                       211.68 x 86.40                            L6, L8
+Core                      209.52 x 82.08 at (1.08, 2.16), 304 rows  L6, L8
+Utilisation               52.42%                                    L8
+Segment-list row          x = 16.092 to 146.482, y = 2.160 to       L6, L8
                           44.160
-Register-file row         x = 16.092 to 69.542, y = 50.640 to       L6
+Register-file row         x = 16.092 to 69.542, y = 50.640 to       L6, L8
                           84.240
-Channel within a pair     10.0                                      L6
-Corridor between rows     6.48                                      L6
-Macro-free east end       x = 146.482 to 210.600, 64.1 wide         L6
-========================= ========================================= =====
+Channel within a pair     10.0                                      L6, L8
+Corridor between rows     6.48                                      L6, L8
+Macro-free east end       x = 146.482 to 210.600, 64.1 wide         L6, L8
+========================= ========================================= ======
 
 The macros stand at the positions given in the following table, the lower
-left corner of each placed macro (L6). Each instance ends in
+left corner of each placed macro (L6, L8). Each instance ends in
 ``.u_sram/u_macro``.
 
 ============================ ====================== ====== ======== ========
@@ -855,8 +872,8 @@ and M9 to 2.0 um.
 The static IR-drop limit of 3% per rail is divided between the levels, since
 their drops add. A lane is allowed 1.0% and the top 2.0%, which at the typical
 supply of 0.70 V is 7 mV and 14 mV. Each macro counts at its budget of section
-6.3, so the measured drops are estimates. The lane's drop is 0.47% on VSS and
-0.54% on VDD (L6). The top's is 1.68% on VSS and 1.66% on VDD with the lanes'
+6.3, so the measured drops are estimates. The lane's drop is 0.49% on VSS and
+0.61% on VDD (L8). The top's is 1.68% on VSS and 1.66% on VDD with the lanes'
 current (T6). T7's sign-off run read 0.52% at most, but it left the lanes'
 current out, since no lane run had judged the GDS of L5 on which T7 was built,
 so that figure covers the top's own cells alone and does not replace T6's.
