@@ -1,20 +1,20 @@
 name,figure,value
 mre,bench_first_copy_latency,12
 mre,bench_packet_interval,24
-mre,cell_area_um2,3725.42
+mre,cell_area_um2,3393.15
 mre,core_area_um2,100951
 mre,die_area_um2,102948
 mre,excepted_endpoints,354
 mre,exceptions,20
-mre,hold_slack_ns,0.002503
+mre,hold_slack_ns,0.0023
 mre,max_delays_ns,0.943
 mre,outline_aspect,1.30013
 mre,period_ns,0.943
-mre,power_mw,113.085
-mre,setup_slack_ns,0.007147
+mre,power_mw,113.019
+mre,setup_slack_ns,0.00834
 mre,synth_cells,17166
 mre,timed_endpoints,24388
-mre,wire_length_um,530159
+mre,wire_length_um,317644
 mre_lane,bench_first_copy_latency,12
 mre_lane,bench_packet_interval,24
 mre_lane,cell_area_um2,3594.23
