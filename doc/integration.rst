@@ -20,28 +20,29 @@ the APB clock ``pclk`` at 100 MHz, asynchronous to it. The router chip carries
 two engines, each with its own ports, resets and APB address range.
 
 Every figure in these notes names the run that made it, as listed in the
-Furling-MRE Runs. The latest routed lane is L8, whose whole sign-off run
-passed. The latest routed top is T7, which was built and judged on the views
-and GDS of the earlier lane run L5. Figures that rest on the typical-only
-memory views are estimates. The block is not signed off (section 11). Its
-main figures are given in the following table.
+Furling-MRE Runs. The latest routed lane is L8, and the latest routed top is
+T8, which was built on L8's views and GDS. Both come from one clean build, on
+which ``make signoff`` at commit 0925b2d passed at both levels, and every
+project script passed with it. The block is therefore signed off
+(section 11). Figures that rest on the typical-only memory views are
+estimates. The block's main figures are given in the following table.
 
 ====================== ============================================= =========
 Item                   Value                                         Run
 ====================== ============================================= =========
 Die                    281.394 x 365.850 um, fixed at RTL freeze     frozen
 Lane die               211.68 x 86.40 um                             frozen
-Placed instances       139,339 (4 x 27,558 + 29,107 of the top),     L8, T7
+Placed instances       139,164 (4 x 27,558 + 28,932 of the top),     L8, T8
                        taps and macros included, fill and decaps
                        aside
 Memory macros          28 ``fakeram_256x64``, 16                     frozen
                        ``fakeregfile_128x64``
 Signal ports           1,594                                         frozen
 Supply pins            ``VDD`` and ``VSS`` on M9                     frozen
-Setup slack, SS        +10.7 ps                                      T7
-Hold slack, FF         +5.8 ps                                       T7
-Power at the workload  113.1 mW, TT (estimate)                       T6
-Sign-off verdict       Lane SIGNOFF PASS, top SIGNOFF FAIL           L8, T7
+Setup slack, SS        +8.3 ps                                       T8
+Hold slack, FF         +2.3 ps                                       T8
+Power at the workload  113.0 mW, TT (estimate)                       T8, L8
+Sign-off verdict       SIGNOFF PASS at both levels                   L8, T8
 ====================== ============================================= =========
 
 2. Resets
@@ -111,16 +112,16 @@ Instance                             x             y                  Run
 ``u_lane1``                          65.610        185.472 to 271.872 frozen
 ``u_lane2``                          65.610        93.888 to 180.288  frozen
 ``u_lane3``                          65.610        2.304 to 88.704    frozen
-Replication table, north bank (2)    1.080, ``MY`` 198.720 to 286.080 T7
-Replication table, south bank (2)    1.080, ``MY`` 78.960 to 166.320  T7
+Replication table, north bank (2)    1.080, ``MY`` 198.720 to 286.080 T7, T8
+Replication table, south bank (2)    1.080, ``MY`` 78.960 to 166.320  T7, T8
 ==================================== ============= ================== =======
 
 The two memories of a bank stand 45.36 um apart, so that a gap of 3.36 um
-without rows lies between them (T7). The channels between lanes are 5.18 um
-wide and hold no cells (T7). The block's core is 279.234 x 361.530 um at
-(1.080, 2.160). It uses M1 to M7 for signals and M8 and M9 for its power
-mesh, and its LEF obstructs every layer from M1 to M9, so chip wiring is
-routed around it.
+without rows lies between them (T7, T8). The channels between lanes are
+5.184 um wide and hold no cells (T7, T8). The block's core is 279.234 x
+361.530 um at (1.080, 2.160). It uses M1 to M7 for signals and M8 and M9 for
+its power mesh, and its LEF obstructs every layer from M1 to M9, so chip
+wiring is routed around it.
 
 3.2 Pins
 --------
@@ -130,26 +131,26 @@ the position that gives the shortest wire. Positions may therefore move by a
 few um between runs, while the regions stay. The pins are given in the
 following table (positions in um along the edge, from the south or west).
 
-======= ============================== ======= ========== ================ =====
+======= ============================== ======= ========== ================ ======
 Edge    Group                          Pins    Layers     Position         Run
-======= ============================== ======= ========== ================ =====
-West    ``s_axis_*``, ``clk``,         325     M4, M6     169.0 to 196.9   T7
+======= ============================== ======= ========== ================ ======
+West    ``s_axis_*``, ``clk``,         325     M4, M6     169.0 to 196.9   T7, T8
         ``rst_n``
-East    ``m0_axis_*``                  291     M4, M6     279.9 to 360.8   T7
-East    ``m1_axis_*``                  291     M4, M6     188.3 to 269.3   T7
-East    ``m2_axis_*``                  291     M4, M6     96.7 to 177.7    T7
-East    ``m3_axis_*``                  291     M4, M6     5.1 to 86.1      T7
-North   APB, with ``pclk`` and         83      M5, M7     35.1 to 51.2     T7
+East    ``m0_axis_*``                  291     M4, M6     279.9 to 360.8   T7, T8
+East    ``m1_axis_*``                  291     M4, M6     188.3 to 269.3   T7, T8
+East    ``m2_axis_*``                  291     M4, M6     96.7 to 177.7    T7, T8
+East    ``m3_axis_*``                  291     M4, M6     5.1 to 86.1      T7, T8
+North   APB, with ``pclk`` and         83      M5, M7     34.8 to 52.0     T8
         ``presetn``
-North   ``scan_en``, ``test_mode``,    20      M5         61.7 to 63.5     T7
+North   ``scan_en``, ``test_mode``,    20      M5         61.7 to 63.5     T7, T8
         ``scan_in``, ``scan_out[7:0]``
-North   ``scan_out[9:8]``              2       M5         14.7 to 16.8     T7
+North   ``scan_out[9:8]``              2       M7         20.8 to 28.1     T8
 South   none                           0
-======= ============================== ======= ========== ================ =====
+======= ============================== ======= ========== ================ ======
 
-``clk`` sits at y = 193.6 um and ``rst_n`` beside it (T7). The single-bit
+``clk`` sits at y = 193.6 um and ``rst_n`` beside it (T7, T8). The single-bit
 egress signals (``tvalid``, ``tready``, ``tlast``) of lane k are on M4 near
-its middle, at 321.8, 230.3, 138.7 and 47.1 um for k = 0 to 3 (T7). The
+its middle, at 321.9, 230.3, 138.7 and 47.1 um for k = 0 to 3 (T8). The
 regions are set in ``flow/mre/pins.tcl`` as given in the following table.
 
 ======= ========================================================================
@@ -171,21 +172,21 @@ The block has two clocks and two modes, given in the following table.
 ========= ======================== ============ ============ ===================
 Clock     Pin                      ``func``     ``shift``    Loads
 ========= ======================== ============ ============ ===================
-``clk``   West, y = 193.6 um (T7)  943 ps       10 ns        Top core logic, 4
+``clk``   West, y = 193.6 um (T8)  943 ps       10 ns        Top core logic, 4
                                                              memories, 4 lanes
-``pclk``  North, x = 44.3 um (T7)  10 ns        10 ns        APB side, 89
+``pclk``  North, x = 44.3 um (T8)  10 ns        10 ns        APB side, 89
                                                              registers
 ========= ======================== ============ ============ ===================
 
 In mode ``shift`` both ``scan_en`` and ``test_mode`` are 1. Scan runs in ten
 chains, 0 to 8 on ``clk`` and 9 on ``pclk``, from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 7 pass through the four lanes in series and then
-through a segment of 262 or 266 of the top's flops behind ``u_lane3``, which
-ends near the chain's ``scan_out`` pin. Chain 8 holds the other 2,345 flops of
-the top's core and chain 9 the 87 flops of the APB side (T7). In T7, on L5's
-views, each chain passes 520 or 521 flops in each lane, so that every ``clk``
-chain holds 2,345 or 2,346 flops and the ten chains 21,200. In L8 each lane
-chain holds 521 or 522 flops.
+through a segment of 262 to 267 of the top's flops behind ``u_lane3``, which
+ends near the chain's ``scan_out`` pin. Chain 8 holds the rest of the top's
+core flops and chain 9 the 87 flops of the APB side (T8). In T8, on L8's
+views, each chain passes 521 or 522 flops in each lane, so that every ``clk``
+chain holds 2,350 or 2,351 flops and the ten chains 21,240. The scan shift
+simulation of the routed netlists passes on all ten chains (T8, L8).
 
 The top's tree drives its registers, the four replication-table memories and
 the clock pins of the lanes, and each lane has its own tree. A chain of
@@ -199,9 +200,10 @@ abstract session writes that mean (276.7 ps in L8). The view's
 latest register and the balance is of the mean. A session at the end of the
 tree stage times the globally routed top flat with the lanes' own routed
 netlist and parasitics, and adds or removes chain buffers. After detailed
-routing the chain buffers' flavours are stepped in flat timing. T7 predates
-these changes. Its chains of one or two buffers were built in LVT and
-stepped to RVT after routing.
+routing the chain buffers' flavours are stepped in flat timing. T8 is the
+first top built this way, with chains of 3 to 5 buffers (section 4.2). T7
+predates these changes. Its chains of one or two buffers were built in LVT
+and could not make up the 18 to 50 ps by which routing left its lanes early.
 
 Each memory has a leaf buffer of its own at the register level. In the lane
 the repair of the routed database sets these buffers to SLVT, which keeps
@@ -221,34 +223,38 @@ extracted layout.
 ================================================ ============== ======= ============== ======
 Figure                                           SS             TT      FF             Run
 ================================================ ============== ======= ============== ======
-``clk``, mean arrival at the top's registers     508.0          380.1   308.5          T7
-``clk``, skew as sign-off reports it             57.8           not run not run        T7
-``clk``, port skew (limit 47.2, 5% of a period)  23.4           22.4    21.7           T7
-``clk``, boundary registers of the top, flat     535.1          not run not run        T7, L5
-``clk``, mean arrival at lane registers, flat    497.5 to 536.7 not run not run        T7, L5
+``clk``, mean arrival at the top's registers     532.9          399.3   324.3          T8
+``clk``, skew as sign-off reports it             76.4           not run not run        T8
+``clk``, port skew (limit 47.2, 5% of a period)  41.7           32.0    26.3           T8
+``clk``, arrival at the four lane clock pins     264.0 to 275.0 not run 168.6 to 170.6 T8
+``clk``, boundary registers of the top, flat     562.1          not run not run        T8, L8
+``clk``, mean arrival at lane registers, flat    564.8 to 569.1 not run not run        T8, L8
 ``clk``, lane pin to lane registers, mean        303.6          227.2   186.3          L8
 ``clk``, port skew inside a lane                 45.2           44.1    43.9           L8
-``pclk``, mean arrival at the APB registers      69.9           52.6    43.1           T7
-``pclk``, port skew (limit 500)                  2.1            2.3     2.5            T7
+``pclk``, mean arrival at the APB registers      68.9           51.7    42.3           T8
+``pclk``, port skew (limit 500)                  1.2            1.3     1.3            T8
 ================================================ ============== ======= ============== ======
 
-The arrivals, the skew and the port skews are those of the sign-off runs.
-The flat figures are those of the routed balance stage
-(``flow/mre/balance_flat.tcl``), which times T7 with L5's netlist and
-parasitics, one copy for each lane. The boundary registers are the 1,862 top
-registers that exchange data with the lanes. Port skew is the largest
-distance of a port register's clock from the mean. The worst ``clk`` port
-register is ``u_ingress/sideband[21]`` at 531.4 ps at SS (T7).
+The arrivals, the skew and the port skews are those of the sign-off runs,
+and the lane clock pins are those of the clock report of the top's database
+(``make clock-report-top``). The flat figures are those of the routed
+balance stage (``flow/mre/balance_flat.tcl``), which times T8 with L8's
+netlist and parasitics, one copy for each lane, in late arrival at SS. The
+boundary registers are the 1,863 top registers that exchange data with the
+lanes. Port skew is the largest distance of a port register's clock from
+the mean. The worst ``clk`` port register is ``u_broadcast/centre_position[6]``
+at 491.3 ps at SS (T8).
 
-After routing, the lanes' registers were clocked 18 to 50 ps ahead of the top
-registers at the lane boundary at SS. The balance stage stepped the chain
-buffers from LVT to RVT, which left ``u_lane2`` 37.6 ps ahead of them and
-``u_lane3`` 1.6 ps behind (T7, L5). Flat hold passes with that balance
-(section 11). The clock reports (``make clock-report-top``) were not run on
-T7. On T6's tree they gave 235 to 250 ps at SS and 144 to 159 ps at FF at the
-lanes' clock pins, 316.3 to 331.5 ps at FF at the lanes' registers, and a
-spread of 93.2 ps at SS and 77.3 ps at FF over the top's registers. The
-clock slew at TT reaches 27.5 ps at the top (T7) and 49.2 ps in the lane
+After routing, the lanes' registers were clocked 2.7 to 7.0 ps after the
+boundary registers at SS. The balance stage took no flavour step, because
+every chain buffer was already SLVT and none could be made faster (T8, L8).
+The flat clock reports take each clock pin midway between its early and late
+arrival. They put the mean at the lanes' registers at 527.9 to 532.0 ps at
+SS and 340.8 to 343.6 ps at FF, against 532.9 and 324.3 ps at the top's
+registers, since the SLVT chains and the lanes' trees scale differently
+between the corners (T8, L8). Flat hold passes at both corners (section 11).
+The spread over the top's registers is 76.4 ps at SS and 53.0 ps at FF (T8).
+The clock slew at TT reaches 27.0 ps at the top (T8) and 49.2 ps in the lane
 (L8), against a limit of 60 ps.
 
 5. Port timing and corners
@@ -286,20 +292,39 @@ bounded by one core period with no hold relation, as the Furling-MRE
 Specification, section 11.3, states.
 The worst slacks at the ports are given in the following table.
 
-=================================================== ============ =====
-Path                                                Slack        Run
-=================================================== ============ =====
-``u_broadcast`` mouth register to ``scan_out[6]``   +12.6 ps, SS T7
-``m2_axis_tready`` to ``u_lane2``                   +27.4 ps, SS T7
-``s_axis_tvalid`` to the ingress data clock gate    +38.5 ps, SS T7
-``s_axis_tuser[5]``, input hold                     +17.2 ps, FF T7
-``prdata[3]``, output hold                          +52.3 ps, FF T7
-=================================================== ============ =====
+=================================================== ============== =====
+Path                                                Slack          Run
+=================================================== ============== =====
+``s_axis_tvalid`` to the ingress data clock gate    +8.3 ps, SS    T8
+``u_ingress/ready`` to ``s_axis_tready``            +143.4 ps, SS  T8
+``presetn`` to its synchroniser, recovery           +914.6 ps, SS  T8
+``u_broadcast`` mouth register to ``scan_out[7]``,  +30.0 ps, FF   T8
+output hold
+=================================================== ============== =====
+
+The worst slacks of the top's sign-off run in each mode and corner are given
+in the following table (T8, ps). In mode ``func`` the worst setup path is
+the one into the ingress data clock gate at every corner. The worst hold at
+TT and FF ends on a scan input in ``u_broadcast``, and at SS on a
+table-access register that ``u_lane3`` loads.
+
+======= ====== ========== ==========
+Mode    Corner Setup      Hold
+======= ====== ========== ==========
+func    SS     +8.3       +18.3
+func    TT     +144.9     +13.0
+func    FF     +225.9     +2.3
+shift   SS     +605.3     +18.3
+shift   TT     +713.6     +13.0
+shift   FF     +767.6     +2.3
+======= ====== ========== ==========
 
 The scan outputs of chains 0 to 7 leave from the top's own segment flops
 (section 4.1). Flat timing counts the port budgets from the mean arrival of
-all registers, the lanes' included, and there the path to ``scan_out[6]``
-misses by 5.1 ps (T7, L5, section 11).
+all registers, the lanes' included, and meets them there too (T8, L8,
+section 11). In T7 the path to ``scan_out[6]`` still ran through buffers
+that placement had put on the old path from ``u_lane3`` and missed there by
+5.1 ps.
 
 5.2 Corners
 -----------
@@ -354,18 +379,15 @@ given in the following table, as a share of 0.70 V.
 ====== ============ ============================================= ============================================ ======
 Level  Limit        ``VSS``                                       ``VDD``                                      Run
 ====== ============ ============================================= ============================================ ======
-Top    2% (14 mV)   1.68% (11.7 mV), in ``u_lane3``               1.66% (11.6 mV), in ``u_lane0``              T6
+Top    2% (14 mV)   1.67% (11.7 mV), in ``u_lane3``               1.66% (11.6 mV), in ``u_lane0``              T8
 Lane   1% (7 mV)    0.49% (3.4 mV), at ``clkbuf_leaf_1_clk_regs`` 0.61% (4.2 mV), at ``clkbuf_3_2_0_clk_regs`` L8
-Block  3% (21 mV)   2.17% (15.2 mV)                               2.27% (15.9 mV)                              T6, L8
+Block  3% (21 mV)   2.16% (15.1 mV)                               2.27% (15.9 mV)                              T8, L8
 ====== ============ ============================================= ============================================ ======
 
-The top's figures are T6's, with each lane drawing 24.75 mW (L5). T7's
-sign-off run read 0.51% on ``VSS`` and 0.52% on ``VDD``, but it left the
-lanes' current out, because no lane run had judged L5's GDS with the current
-limits, so those figures cover the top's own cells alone and do not replace
-T6's. The lane's figures are L8's, at 24.77 mW. In L5 the lane's ``VSS`` drop
-was 1.02% at a memory leaf buffer, and since L6 those buffers are placed
-across an M5 supply pair.
+The top's figures are T8's, with the lanes drawing their current of L8. The
+lane's figures are L8's, at 24.77 mW, and the block's add the two. In L5 the
+lane's ``VSS`` drop was 1.02% at a memory leaf buffer, and since L6 those
+buffers are placed across an M5 supply pair.
 
 The chip grid must provide the following.
 
@@ -377,8 +399,8 @@ The chip grid must provide the following.
   in ``signoff/mre.toml`` under ``[power]``.
 - A supply whose drop up to those points lies outside the block's 3%. The
   package and the bumps are not part of the block's budget.
-- About 113 mW at the workload (section 7), which is 160 mA at 0.70 V
-  (estimate, T6).
+- About 113 mW at the workload (section 7), which is 161 mA at 0.70 V
+  (estimate, T8).
 
 A chip grid that feeds the straps at other points must repeat the top's
 static drop analysis with its own points.
@@ -400,18 +422,16 @@ Part                                                        Power        Run
 Lane logic (internal 3.88 mW, switching 1.87 mW)            5.63 mW      L8
 Lane memories at their budgets (6 x 1.5 mW and 4 x 2.5 mW)  19.15 mW     L8
 Lane                                                        24.77 mW     L8
-Top logic (internal 5.43 mW, switching 2.28 mW)             7.74 mW      T7
-Top memories at their budgets (4 x 1.5 mW)                  6.00 mW      T7
-Top alone                                                   13.74 mW     T7
-Block, with four lanes of 24.75 mW                          113.08 mW    T6, L5
+Top logic (internal 5.59 mW, switching 2.30 mW)             7.92 mW      T8
+Top memories (4 x 1.5 mW) and the four lanes, as macros     105.10 mW    T8, L8
+Block                                                       113.02 mW    T8, L8
 =========================================================== ============ =======
 
-The block's figure is T6's. T7's sign-off run measured the top alone, because
-no lane run had judged L5's GDS, on whose views T7 was built, so its 13.74 mW
-leaves the lanes out and does not replace the block's figure. In T6 the top
-alone took 14.07 mW. Leakage is 0.03 mW at the top (T7) and 0.02 mW in each
-lane (L8). The clock network takes 3.42 mW at the top (T7) and 2.02 mW in
-each lane (L8).
+T8's sign-off run counts the four lanes, whose own run passes on the same
+GDS, among its macros beside the top's four memories. Of the 105.10 mW, about
+6 mW are the memories at their budgets and about 99.1 mW the four lanes.
+Leakage is 0.03 mW at the top (T8) and 0.02 mW in each lane (L8). The clock
+network takes 3.59 mW at the top (T8) and 2.02 mW in each lane (L8).
 
 8. Restricted memory set
 ========================
@@ -465,7 +485,7 @@ Every netlist at every level is checked for the withdrawn macro by
 in CI. ``make check-withdrawn-final`` adds the final netlists of both levels
 and is part of ``make signoff``. It is seen to fail on
 ``tests/cases/withdrawn_macro.v`` (``make check-cases``). On the synthesised
-and final netlists of L5 and T6 it passes on all four.
+and final netlists of L8 and T8 it passes on all four.
 
 9. Hand-off views
 =================
@@ -511,8 +531,9 @@ whose extent differs from the LEF, on a stream older than its database, and
 on a lane cell in the top's GDS whose shapes differ from the lane's own
 stream. ``make check-handoff-case`` shows the target failing on an empty
 database, and the manifest failing on an empty, a missing and a truncated
-view and on a lane cell without shapes. On the final databases of T6 and
-L5 the target wrote 20 views, and the manifest found no fault.
+view and on a lane cell without shapes. On the final databases of T8 and
+L8, at commit 0925b2d, the target wrote 20 views, and the manifest found no
+fault.
 
 9.2 Reading the views
 ---------------------
@@ -570,52 +591,45 @@ kept and the source registers are cleared.
 11. Open items
 ==============
 
-The block is not signed off. The lane's whole sign-off run (L8) ends SIGNOFF
-PASS with 29 checks passed. The top's (T7) ends SIGNOFF FAIL and is open on
-the sign-off levels. Its clocks and routing fail only on pending rows that no
-longer fail, and its record fails on figures that leave the lanes out (section
-7). ``make signoff`` has not yet been run whole from a clean checkout. The open
-items are given in the following table.
+The block is signed off. On one clean build, ``make signoff`` at commit
+0925b2d gave SIGNOFF PASS for ``mre_lane`` with 29 checks passed (L8) and
+SIGNOFF PASS for ``mre`` with 30 (T8), whose ``levels`` check reads the
+lane's pass on the same GDS. Every project script passed on the same
+databases. These are the flat timing and the reset fan-out, the scan shift
+simulation through all ten chains, the clock reports, the SLVT share, the
+channels, the withdrawn-macro check, the four-state reset simulation and the
+floorplan check. SLVT cells are 0.3% of the top's instances and 0.1% of the
+lane's, against the specification's limit of 35% (T8, L8). What stays open,
+and the margins that are met but small, are given in the following table.
 
 ================================ ============================================================= =======
 Item                             Figure and cause                                              Run
 ================================ ============================================================= =======
-Lane hold at FF                  Met with +0.69 ps in both modes, worst                        L8
-                                 ``u_table/staging[145]`` to a write-data input of
-                                 ``u_table/g_word[2]``. Flat timing reads hold inside a lane a
-                                 few ps worse than the lane alone, so the flat timing of a top
-                                 built on L8 decides whether this margin holds.
-Top sign-off levels              T7 is built on the views and GDS of L5, which no passing      T7
-                                 lane run has judged. The top must be rebuilt on a passing
-                                 lane.
-Flat timing                      Setup -5.1 ps at SS at ``scan_out[6]``. The last flop of the  T7, L5
-                                 chain's segment drives the port through ten buffers that
-                                 placement had put on the old path from ``u_lane3``, which
-                                 the scan stitch removes since commit 1284bfa, after T7. Hold
-                                 passes (+17.2 ps at SS, +0.7 ps at FF). The chains of one or
-                                 two buffers could not make up the 18 to 50 ps by which
-                                 routing left the lanes early, and ``u_lane2`` stays 38 ps
-                                 ahead of the boundary registers.
 Lane mutants                     Mutants 5 and 97 survive (29 of 30 and 19 of 20 caught,       L8
                                  above the limits of 26 and 14). No behaviour that the
                                  Furling-MRE Interface Specification defines shows them.
-Whole run                        ``make signoff`` not yet run from a clean checkout            n/a
+Hold margins                     Met but small. Flat hold at FF is +0.03 ps inside             T8, L8
+                                 ``u_lane3`` (``u_table/raw_words[15]`` to the scan input of
+                                 ``u_table/staging[64]``), and the lane alone has +0.69 ps at
+                                 a write-data input of ``u_table/g_word[2]``.
 ================================ ============================================================= =======
 
-The flat timing of T7 with L5 is given in the following table (ps). The reset
-fan-out meets with 166.9 ps of setup and 14.3 ps of hold.
+The flat timing of T8 with L8 (``make flat-timing``) is given in the following
+table (ps). The reset fan-out meets with 155.3 ps of setup (from the top's
+reset register, at SS) and 3.0 ps of hold (from each lane's reset registers,
+at FF).
 
 ======= ====== ============ ============ ========== ==========
 Mode    Corner Setup WNS    Setup TNS    Hold WNS   Hold TNS
 ======= ====== ============ ============ ========== ==========
-func    SS     -5.1         -8.7         +17.2      0
-func    FF     +169.6       0            +0.7       0
-shift   SS     +532.9       0            +17.2      0
-shift   FF     +741.9       0            +0.7       0
+func    SS     +10.4        0            +5.8       0
+func    FF     +208.3       0            +0.03      0
+shift   SS     +605.3       0            +5.8       0
+shift   FF     +767.6       0            +0.7       0
 ======= ====== ============ ============ ========== ==========
 
 Some checks are limited in scope. The DRC deck judged 215 of the
-top's 1,073 windows (T7) and 40 of the lane's 198 (L6), with no violation.
+top's 1,073 windows (T8) and 40 of the lane's 198 (L8), with no violation.
 Antennas are not checked, because the kit has no antenna rules. The memory
 views are typical only and without true power, so memory timing, power and
 IR drop are estimates.
@@ -623,6 +637,8 @@ IR drop are estimates.
 L6 closed the lane's RTL comparison and its ``VSS`` drop, and L8 its hold at
 FF, with 25 ps more input hold in the flow's constraints and the memory leaf
 buffers in SLVT. T7 closed the top's clock slew, the two M4 spacing violations
-at the replication-table memories, flat hold and the balance of the scan
-chains. The top is to be rebuilt on a passing lane's views and GDS, whose
-figures will replace those of T6, L5 and T7 in these notes.
+at the replication-table memories and the balance of the scan chains. T8,
+the first top built on the views and GDS of a passing lane, closed the
+sign-off levels, flat setup and the balance of the lane clocks, with the lane
+tree set from the mean register arrival and the chains balanced flat at
+global routing.

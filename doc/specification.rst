@@ -388,7 +388,7 @@ Clock      Entry         ``func``     ``shift`` Loads
 ========== ============= ============ ========= ================================
 
 ``clk`` enters at the middle of the west edge, beside the ingress pins
-(y = 193.6 um, T7). The top's tree feeds the top's registers, the four
+(y = 193.6 um, T7, T8). The top's tree feeds the top's registers, the four
 replication-table macros and the clock pins of the four lanes, and each lane
 has its own tree. Both trees have a ``BUFx24_ASAP7_75t_L`` root and
 ``BUFx12_ASAP7_75t_L`` buffers below it, and the tree builder clusters sinks
@@ -396,15 +396,15 @@ within a diameter of 25 um, at the top with at most 20 sinks a leaf. The
 builder still left leaves at the top whose registers spread over up to 67 um
 (T6). After the tree, such a leaf is cut at its widest gaps until each part
 fits the 25 um, and every part but the first gets a copy of the leaf buffer,
-driven from the same net and placed at the centroid of its registers. T7 cut
-16 leaves and added 18 buffers.
+driven from the same net and placed at the centroid of its registers. T8 cut
+13 leaves and added 14 buffers.
 
 A memory's clock pin loads as much as a leaf of registers, so each register
 file and SRAM has a leaf buffer of its own. It is driven from the net above
 the leaf of the nearest ungated register, so that the memory and the
 registers around it see the same arrival. The buffer is placed across the
 nearest pair of M5 supply straps that lies over rows, so that its rails meet
-the via stacks at the buffer (L6, L8, T7). In L5 the lane's worst ``VSS``
+the via stacks at the buffer (L6, L8, T7, T8). In L5 the lane's worst ``VSS``
 drop lay at such a buffer, at the far end of a short row between two payload
 slices and 3.3 um from the only M5 pair over those rows.
 
@@ -428,10 +428,10 @@ in SLVT (``clkbuf_lane_*``). Buffers are added until the pin's arrival plus
 the lane's insertion delay reaches the mean arrival at the boundary
 registers at SS on placement estimates, within half the last buffer's delay.
 The buffers of a chain are spread at equal steps along the line from the
-tree's driver to the pin, so that no wire of the chain is long. T7 was built
-before these changes, with the view's latest register and chains in LVT. Its
-boundary registers stood at 549.1 ps and the lane's tree at 326.5 ps, and six
-buffers were added.
+tree's driver to the pin, so that no wire of the chain is long. In T8 the
+tree step put the boundary registers at 582.3 ps and the lane's tree at
+290.5 ps, and built chains of 2 to 5 buffers. T7 was built before these
+changes, with the view's latest register and chains in LVT.
 
 A session at the end of the tree stage routes the top globally and times it
 flat at SS with the lanes' own routed netlist and parasitics. It adds or
@@ -441,29 +441,34 @@ hierarchy flat at SS again. It steps the chain buffers one flavour at a
 time, towards RVT to delay a lane and towards SLVT to speed it up, and keeps
 each step that brings the lane's mean register arrival nearer the boundary
 registers'. A flavour swap keeps the footprint, so the routing stands. A
-chain built in SLVT can therefore be stepped two flavours slower. The chains
-of T7, timed with L5, are given in the following table, in ps at SS, against
-535.1 ps at the 1,862 boundary registers.
+chain built in SLVT can therefore be stepped two flavours slower. In T8 the
+session at global routing found the lanes 1.8 to 24.7 ps early and added one
+buffer in front of ``u_lane0`` and one in front of ``u_lane2``. The chains of
+T8, timed flat with L8 after detailed routing, are given in the following
+table, in ps of late arrival at SS, against 562.1 ps at the 1,863 boundary
+registers.
 
-=========== ======= ============ ================= ================ ==========
-Lane        Buffers Pin, placed  Registers before  Registers after  Flavour
-=========== ======= ============ ================= ================ ==========
-``u_lane0`` 1       238.9        509.3             519.4            RVT
-``u_lane1`` 2       234.3        514.4             534.0            RVT
-``u_lane2`` 1       222.7        485.5             497.5            RVT
-``u_lane3`` 2       244.0        517.0             536.7            RVT
-=========== ======= ============ ================= ================ ==========
+=========== ======= ================= ================ ==========
+Lane        Buffers Registers before  Registers after  Flavour
+=========== ======= ================= ================ ==========
+``u_lane0`` 3       566.4             566.4            SLVT
+``u_lane1`` 4       567.4             567.4            SLVT
+``u_lane2`` 4       569.1             569.1            SLVT
+``u_lane3`` 5       564.8             564.8            SLVT
+=========== ======= ================= ================ ==========
 
-In T7 routing left the lanes 18 to 50 ps early, which chains of one or two
-LVT buffers could not fully make up, so ``u_lane2`` stayed 37.6 ps ahead of
-the boundary registers. The measured trees are given in the following table,
-in ps, from the sign-off runs.
+The lanes came out 2.7 to 7.0 ps after the boundary registers, and the
+balance stage took no flavour step, because a chain already in SLVT cannot
+be made faster. T7 had no session at global routing, and there routing left
+the lanes 18 to 50 ps early, which chains of one or two LVT buffers could
+not make up. The measured trees are given in the following table, in ps,
+from the sign-off runs.
 
 ======= ============ ========= ============== ========= =====
 Level   Latency, SS  Skew, SS  Port skew, SS  Slew, TT  Run
 ======= ============ ========= ============== ========= =====
 Lane    303.6        79.3      45.2           49.2      L8
-Top     508.0        57.8      23.4           27.5      T7
+Top     532.9        76.4      41.7           27.0      T8
 ======= ============ ========= ============== ========= =====
 
 ``pclk`` enters on the north edge above the top column and clocks only the APB
@@ -632,25 +637,25 @@ sign-off configurations. The links between lanes are checked for hold in the
 flat timing run of mode ``shift``.
 
 The chains as built are given in the following table. The top's segments are
-sized from the lane chain lengths that the lane's views give, so T7, built on
-L5's views, counts L5's lanes.
+sized from the lane chain lengths that the lane's views give, so T8, built on
+L8's views, counts L8's lanes.
 
 ========= ================================== ================= ===========
 Chain     Flops in the lanes                 Flops of the top  Run
 ========= ================================== ================= ===========
-0 to 7    4 x 520 or 4 x 521 (2,080 or       266 or 262        T7, L5
-          2,084)
-8         none                               2,345             T7
-9         none                               87                T7
-All       16,652                             4,548             T7, L5
+0 to 7    4 x 521 or 4 x 522 (2,084 or       262 to 267        T8, L8
+          2,088)
+8         none                               2,350 or 2,351    T8
+9         none                               87                T8
+All       16,692                             4,548             T8, L8
 ========= ================================== ================= ===========
 
-Every ``clk`` chain holds 2,345 or 2,346 flops, 1.00 times their mean, and
-the ten chains 21,200. In L8 each of the lane's eight chains holds 521 or
-522 flops. In T7 the last flop of each segment drives its ``scan_out`` pin
-through buffers that placement had put on the former path from ``u_lane3``.
-Since commit 1284bfa, after T7, the stitch removes those buffers and places
-a new port buffer.
+Every ``clk`` chain holds 2,350 or 2,351 flops, 1.00 times their mean, and
+the ten chains 21,240. The scan shift simulation of the routed netlists
+passes on all ten chains (T8, L8). In T7 the last flop of each segment drove
+its ``scan_out`` pin through buffers that placement had put on the former
+path from ``u_lane3``, and flat setup missed there. Since commit 1284bfa the
+stitch removes those buffers and places a new port buffer.
 
 10. Floorplan
 =============
@@ -689,21 +694,21 @@ the lane's 291 egress buffers sits in a row beside its pin.
 The outline was fixed at RTL freeze (commit 76be4ee). The block as built is
 given in the following table, in um from the die's south-west corner.
 
-========================= ========================================= =====
+========================= ========================================= ======
 Item                      As built                                  Run
-========================= ========================================= =====
-Die                       281.394 x 365.850, 1.300 times taller     T7
+========================= ========================================= ======
+Die                       281.394 x 365.850, 1.300 times taller     T7, T8
                           than wide
-Core                      279.234 x 361.530 at (1.080, 2.160)       T7
-Top column                x = 1.080 to 65.610, 64.53 wide           T7
-Lanes                     x = 65.610 to 277.290, 211.68 x 86.40     T7
+Core                      279.234 x 361.530 at (1.080, 2.160)       T7, T8
+Top column                x = 1.080 to 65.610, 64.53 wide           T7, T8
+Lanes                     x = 65.610 to 277.290, 211.68 x 86.40     T7, T8
                           each
-Lane south edges          277.056, 185.472, 93.888 and 2.304 for    T7
+Lane south edges          277.056, 185.472, 93.888 and 2.304 for    T7, T8
                           ``u_lane0`` to ``u_lane3``
-Channels between lanes    5.184, without rows or cells              T7
-Egress buffer strip       x = 277.290 to 280.314, 3.02 wide         T7
-Margins at the die edge   2.304 south and 2.394 north of the lanes  T7
-========================= ========================================= =====
+Channels between lanes    5.184, without rows or cells              T7, T8
+Egress buffer strip       x = 277.290 to 280.314, 3.02 wide         T7, T8
+Margins at the die edge   2.304 south and 2.394 north of the lanes  T7, T8
+========================= ========================================= ======
 
 The column takes what the lanes and the strip leave of the core's width,
 279.234 - 211.680 - 3.024 = 64.53 um, against the first cut's 47 um.
@@ -795,11 +800,11 @@ The four replication-table macros sit against the west edge of the column, one
 bank north and one south of the ingress pins, mirrored so that their pins face
 east. Each bank stacks its two macros a whole number of 2.16 um row steps
 apart, at least one step more than their height, which gives a pitch of
-45.36 um and a gap of 3.36 um (T7). The 3.0 um row halo leaves the gap without
-rows. In T6 the macros of a bank abutted, the upper macro's lowest M4 pin lay
-48 nm above the lower macro's M4 obstruction, and its wire broke the spacing
-rule. The macros stand at the positions given in the following table, in um
-from the die's south-west corner (T7).
+45.36 um and a gap of 3.36 um (T7, T8). The 3.0 um row halo leaves the gap
+without rows. In T6 the macros of a bank abutted, the upper macro's lowest M4
+pin lay 48 nm above the lower macro's M4 obstruction, and its wire broke the
+spacing rule. The macros stand at the positions given in the following table, in um
+from the die's south-west corner (T7, T8).
 
 ================================== ====== ======== ===================
 Instance                           Orient x        y
@@ -810,12 +815,13 @@ Instance                           Orient x        y
 ``u_rep_table/g_macro[3]``         MY     1.080    78.960 to 120.960
 ================================== ====== ======== ===================
 
-The ingress pins lie between the banks, from y = 169.0 to 196.9 um (T7). The
-ingress register and the broadcast's centre register sit between the banks at
-the middle of the edge, and the broadcast fans out north and south along the
-column to the register at each lane's mouth. The APB side and the reset
-synchronisers sit at the column's north end, under the APB and test pins.
-The pins of every edge are listed in the integration notes, section 3.
+The ingress pins lie between the banks, from y = 169.0 to 196.9 um (T7, T8).
+The ingress register and the broadcast's centre register sit between the
+banks at the middle of the edge, and the broadcast fans out north and south
+along the column to the register at each lane's mouth. The APB side and the
+reset synchronisers sit at the column's north end, under the APB and test
+pins. The pins of every edge are listed in the Furling-MRE Integration Notes,
+section 3.
 
 10.4 Layers and power grid
 --------------------------
@@ -835,7 +841,7 @@ The top's M7 straps join the lanes' M6 supply pins. The M8 and M9 mesh is fed
 at bump points 50 um apart on each rail, on every fourth strap of the rail.
 The grids as built are given in the following table (widths and pitches in
 um, the pitch from one VDD and VSS pair to the next). The lane's is that of
-L6 and the top's that of T7.
+L6 and the top's that of T7 and T8.
 
 ====== ====== =========== ======= ======= ==========================================
 Level  Layer  Direction   Width   Pitch   Placement
@@ -873,10 +879,9 @@ The static IR-drop limit of 3% per rail is divided between the levels, since
 their drops add. A lane is allowed 1.0% and the top 2.0%, which at the typical
 supply of 0.70 V is 7 mV and 14 mV. Each macro counts at its budget of section
 6.3, so the measured drops are estimates. The lane's drop is 0.49% on VSS and
-0.61% on VDD (L8). The top's is 1.68% on VSS and 1.66% on VDD with the lanes'
-current (T6). T7's sign-off run read 0.52% at most, but it left the lanes'
-current out, since no lane run had judged the GDS of L5 on which T7 was built,
-so that figure covers the top's own cells alone and does not replace T6's.
+0.61% on VDD (L8). The top's is 1.67% on VSS and 1.66% on VDD with the lanes'
+current (T8). The block's drop is therefore 2.16% on VSS and 2.27% on VDD,
+within the 3%.
 
 11. Timing budgets
 ==================
@@ -1039,7 +1044,10 @@ and the east buffer strip, which is why it exceeds the 18,000 estimate.
 The counts above are from the first placement of each level. After the
 ingress sideband was registered and the lane's SEC-DED flags were moved next
 to the macros, the top holds 25,562 instances of its own and each lane
-24,251, 122,566 in all at placement.
+24,251, 122,566 in all at placement. As routed, with taps and macros and
+without fill and decaps, the top holds 28,932 instances of its own (22,563
+cells, 6,361 taps and 8 macros) and each lane 27,558, 139,164 in all (T8,
+L8).
 
 14. RTL freeze
 ==============
