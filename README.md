@@ -15,48 +15,50 @@ and registers are reached over APB. The block is hardened as a top `mre` and
 four copies of one lane partition `mre_lane`, with 44 SRAM macros from the
 restricted memory set (no `fakeram_256x128`).
 
-![Routed top level T7: four lanes east, top column and replication table west](runs/img/mre_t7_final.png)
+![Routed top level T8: four lanes east, top column and replication table west](runs/img/mre_t8_final.png)
 
-The design is **not signed off**. Both levels are routed to GDS and judged by
-whole sign-off runs. The latest routed lane (L6) passes every check but hold
-at FF, which misses by 14.6 ps on 226 input paths; a lane run with the flow's
-fix for it (L7) is under way. The latest routed top (T7, built on the frozen
-views of the earlier lane L5) passes timing, clocks, routing, IR drop, DRC
-and LVS, and stays open only on the `levels` check, which needs a passing
-lane run on the same GDS. Flat timing of T7 with L5 meets hold and misses
-setup by 5.1 ps at one scan output. Section "Status" lists what is closed and
-what is open.
+The block is **signed off at both levels**. One `make signoff` on a clean
+build, at commit 0925b2d, ended SIGNOFF PASS at the lane (`mre_lane`, run
+L8, 29 checks passed) and at the top (`mre`, run T8, 30 checks passed, the
+four lanes judged on the same GDS), and every own script passed: flat timing
+of the routed hierarchy with the reset fan-out, scan shift, clock reports,
+four-state reset, floorplan, channels, SLVT share and withdrawn macros.
+Release 1.0 is commit 0925b2d: its release runs (`signoff run --release`) end SIGNOFF PASS at both levels (`mre_lane` 29 passed, `mre` 30 passed), recorded in `runs/release.rst` with the hand-off manifest. Section "Status" lists what is closed and what
+is open.
 
 ## Targets and measured results
 
 Figures name the run in `runs/runs.rst` and the commit of the flow files that
-made it. Every figure that depends on the SRAM macros rests on their
-typical-only views and is an estimate.
+made them. L8 and T8 are the two levels of one clean build (section 2.19 and
+2.20 of the runs record). Every figure that depends on the SRAM macros rests
+on their typical-only views and is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| First-copy latency | at most 15 cycles, equal to the model | 12 cycles on every lane and header length (16 cells, 96 copies), model 12 | bench (`runs/bench.rst`), fcf2632 |
-| Packet interval, 8 branches, 256 bytes | at most 24 cycles | 24.00 | bench, fcf2632 |
-| Lane setup and hold, SS and FF, both modes | 943 ps (shift 10 ns), no negative slack | setup +10.3 ps at SS; hold -14.6 ps at FF on 226 input paths, listed open | L6, 1a9108f |
-| Lane RTL comparison | every register proved or matched | passes: 0 unmatched, 11 of 13,923 points on random runs (987 unmatched in L5) | L6, 1a9108f |
-| Lane static IR drop | at most 1% (block share) | VSS 0.47% and VDD 0.54% (3.7 mV), VSS was 1.02% in L5 (estimate) | L6, 1a9108f |
-| Lane routing, DRC, LVS (traced) | clean | 0 router and 0 DRC violations; traced LVS passes; the kit has no antenna rules | L6, 1a9108f |
-| Lane power at the workload, TT | none set | 24.71 mW, 19.15 mW of it the memories at their budgets (estimate) | L6, 1a9108f |
-| Lane clock | port registers within 30 ps or 5% of the mean; slew at most 60 ps at TT | latency 303 ps at SS, skew 79 ps, port skew 36.7 ps (limit 47 ps), slew 49.5 ps | L6, 1a9108f |
-| Lane utilisation | 52% | 52.19% routed | L6, 1a9108f |
-| Top setup and hold, SS, TT and FF, both modes | 943 ps (shift 10 ns), no negative slack | setup +10.7 ps at SS, hold +5.8 ps at FF and +32.2 ps at SS (views of L5) | T7, e10d16d |
-| Top clock | slew at most 60 ps at TT | 27.5 ps (87.0 ps on 26 pins in T6); latency 508 ps at SS, skew 58 ps, port skew 23.4 ps | T7, e10d16d |
-| Top routing, DRC, LVS (traced) | clean, no DRC class beyond a stock block's | 0 router violations (2 in T6), 0 judged DRC markers on the deck's 215 windows, traced LVS passes | T7, e10d16d |
-| Top static IR drop | at most 2% | VSS 1.68%, VDD 1.66% with the lanes' current (estimate); T7's run read 0.52% without it, since no lane run judged L5's GDS | T6, b750f76 |
-| Flat timing of the routed hierarchy | no negative slack, SS and FF, both modes | T7 with L5: hold +17.2 ps at SS and +0.7 ps at FF; setup -5.1 ps at SS at `scan_out[6]`, listed open | T7, e10d16d |
-| Reset fan-out (flat) | no negative slack | setup +166.9 ps, hold +14.3 ps | T7 with L5 |
-| Placed instances | about 130,000 | 137,751 with taps and macros, fill and decap aside (4 x 27,161 in the lanes, 29,107 in the top); 118,366 standard cells without taps | L6, T7 |
-| SLVT share | at most 35% at every level | 0.3% in the lane (L6), 0.3% at the top (T7) | L6, T7 |
-| Outline | lane 18,150 to 18,300 um2, top 102,400 to 103,000 um2, aspect 1.3 | lane 211.68 x 86.40 um (18,289 um2), top 281.39 x 365.85 um (102,946 um2, 1.3001) | L6, T7 |
-| Channels between lanes | at most 12 um | 5.18 um, no cells | T7 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels (3 points excluded with reasons) | bench, fcf2632 |
-| Mutants | 26 of 30, 14 of 20 | top 30 of 30 and 20 of 20; lane 29 of 30 and 19 of 20 with its own bench (18 of 20 by the top's bench alone) | T7, L6 |
-| Scan | every chain shifts; no `clk` chain over 1.1 x the mean | 10 chains, 21,200 flops, the nine `clk` chains at 2,345 or 2,346 (1.00 x the mean); lane 8 chains of 521 or 522 | T7, L6 |
+| First-copy latency | at most 15 cycles, equal to the model | 12 cycles on every lane and header length (16 cells, 96 copies), model 12 | bench (`runs/bench.rst`), fcf2632; L8, T8 |
+| Packet interval, 8 branches, 256 bytes | at most 24 cycles | 24.00 | bench, fcf2632; L8, T8 |
+| Lane setup and hold, SS and FF, both modes | 943 ps (shift 10 ns), no negative slack | setup +24.8 ps at SS; hold +0.69 ps at FF, +4.7 ps at TT, +7.2 ps at SS | L8, f5546fe |
+| Lane RTL comparison | every register proved or matched | passes: 0 unmatched, 11 of 13,923 points on random runs | L8, f5546fe |
+| Lane static IR drop | at most 1% (block share) | VDD 0.61% (4.2 mV), VSS 0.49% (3.4 mV) (estimate) | L8, f5546fe |
+| Lane routing, DRC, LVS (traced) | clean | 0 router and 0 DRC violations (258 rules); traced LVS passes; the kit has no antenna rules | L8, f5546fe |
+| Lane power at the workload, TT | none set | 24.77 mW, 19.15 mW of it the memories at their budgets (estimate) | L8, f5546fe |
+| Lane clock | port registers within 30 ps or 5% of the mean; slew at most 60 ps at TT | latency 303.6 ps at SS, skew 79.3 ps, port skew 45.2 ps (limit 47.2 ps), slew 49.2 ps | L8, f5546fe |
+| Lane utilisation | 52% | 52.42% routed | L8, f5546fe |
+| Top setup and hold, SS, TT and FF, both modes | 943 ps (shift 10 ns), no negative slack | setup +8.3 ps at SS; hold +2.3 ps at FF and +18.3 ps at SS | T8, 0925b2d |
+| Top clock | slew at most 60 ps at TT | slew 27.0 ps; latency 532.9 ps at SS, skew 76.4 ps, port skew 41.7 ps (limit 47.2 ps) | T8, 0925b2d |
+| Lane boundary, flat | lanes' registers with the top's | lane registers at 527.9 to 532.0 ps against 532.9 ps at the top's at SS, 340.8 to 343.6 ps against 324.3 ps at FF | T8 with L8, 0925b2d |
+| Top routing, DRC, LVS (traced) | clean, no DRC class beyond a stock block's | 0 router and 0 DRC violations (258 rules); traced LVS passes | T8, 0925b2d |
+| Top static IR drop | at most 2% | VSS 1.67% (11.7 mV), VDD 1.66% (11.6 mV), with the lanes' current (estimate) | T8, 0925b2d |
+| Block power at the workload, TT | none set | 113.0 mW with four lanes (estimate) | T8, 0925b2d |
+| Flat timing of the routed hierarchy | no negative slack, SS and FF, both modes | setup +10.4 ps at SS; hold +5.8 ps at SS and +0.03 ps at FF (func), +0.7 ps at FF (shift) | T8 with L8, d6971ef |
+| Reset fan-out (flat) | no negative slack | setup +155.3 ps, hold +3.0 ps | T8 with L8, d6971ef |
+| Placed instances | about 130,000 | 139,164 with taps and macros, fill and decap aside (4 x 27,558 in the lanes, 28,932 in the top) | L8, T8 |
+| SLVT share | at most 35% at every level | 0.1% in the lane, 0.3% at the top | L8, T8 (`make signoff`) |
+| Channels between lanes | at most 12 um | 5.18 um, no cells | T8 |
+| Scan | every chain shifts; no `clk` chain over 1.1 x the mean | top: 10 chains, 21,240 flops, the nine `clk` chains of 2,350 or 2,351 (1.00 x the mean); lane: 8 chains of 521 or 522 | T8, L8 |
+| Outline | lane 18,150 to 18,300 um2, top 102,400 to 103,000 um2, aspect 1.3 | lane 211.68 x 86.40 um (18,289 um2), top 281.39 x 365.85 um (102,946 um2, 1.3001) | L8, T8 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels (3 points excluded with reasons) | L8, T8 |
+| Mutants | 26 of 30, 14 of 20 | top 30 of 30 and 20 of 20; lane 29 of 30 and 19 of 20 | T8, L8 |
 
 ## Status
 
@@ -66,33 +68,30 @@ Closed:
 - RTL of both levels at full size, the reference model, the top's
   self-checking testbench of 12 runs and the lane's own bench of 5 runs, with
   100% line and branch coverage.
-- Lane: the RTL comparison (synthesis keeps don't-care register states), the
-  VSS drop (memory clock leaf buffers across the M5 supply pairs), both in L6.
-- Top: the clock slew (leaves cut to the cluster diameter), the M4 spacing at
-  the replication-table macros (a 3.36 um gap between stacked macros), the
-  scan chain balance and flat hold (routed lane clock balance), all in T7.
-- Hand-off views (`make handoff`) with a checked manifest, and the testbench
-  record of latency and packet interval (`runs/bench.rst`).
+- Both levels to SIGNOFF PASS in one `make signoff` on a clean build (L8 and
+  T8, commit 0925b2d). The lane's hold at FF closed with the memory clock
+  leaf buffers in SLVT, and the lanes' clocks at the top with a tree step
+  that balances the lane's mean register arrival and a flat balance at
+  global routing (`runs/runs.rst`, sections 2.19 and 2.20).
+- Flat timing of the routed hierarchy meets setup and hold at SS and FF in
+  both modes, and the reset fan-out meets.
+- Hand-off views (`make handoff`, 20 views, manifest PASS for T8), and the
+  testbench record of latency and packet interval on the RTL and on both
+  final netlists (`runs/bench.rst`).
 - Own scripts: scan shift simulation with chain lengths and balance, flat
   timing with the reset fan-out, clock reports, four-state reset simulation,
   utilisation and floorplan, channels, SLVT share and withdrawn macros, each
   seen to fail on its bad input.
 
-Open (each in `signoff/pending` with its figure):
-- Lane hold at FF: -14.6 ps on 226 input paths in L6. The flow's repair timed
-  inputs from one register fixed when the tree was built, where sign-off
-  counts from the routed tree's mean; the flow now asks 25 ps more input hold
-  (run L7).
-- Top `levels`: T7 was built on L5's views and GDS, whose own run is open.
-  The top must be rebuilt on the passing lane.
-- Flat timing: setup -5.1 ps at `scan_out[6]` in T7, through buffers of the
-  old scan path that the stitch now removes (after T7). The lane clock chains
-  of one or two buffers could not make up the 18 to 50 ps by which routing
-  left the lanes early, so u_lane2 stays 38 ps ahead of the boundary
-  registers.
+Open:
 - Lane mutants 5 and 97 survive: no behaviour that the interface
-  specification defines shows them (argued in `runs/runs.rst`).
-- `make signoff` has not been run whole from a clean checkout.
+  specification defines shows them (argued in `runs/runs.rst`). The bars of
+  26 of 30 and 14 of 20 are met.
+- Thin margins: flat hold at FF is +0.03 ps inside `u_lane3`, and the lane
+  alone has +0.69 ps at FF. Both meet, and a later change to either level
+  should be judged by flat timing first.
+- The stage runner hashes the flow's thread count for the top's final stage
+  (`sta -threads`), so a change of `TOP_CORES` reruns that stage.
 
 ## Use
 
@@ -107,7 +106,7 @@ as signed off.
 | `make memset` | Builds the restricted memory set under `build/memset` |
 | `make lane-place`, `make top-place` | Flow of each level to detailed placement |
 | `make lane-final`, `make top-final` | Each level to its repaired final database, netlist, parasitics and GDS |
-| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on the lane and then the top, and every own check on the final databases |
+| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on the lane, then on the top beside every own check on the final databases |
 | `make handoff` | Hand-off views of both levels from their final databases (GDS, LEF, Liberty at SS, TT and FF, Verilog, SPEF, SDC) and a manifest under `build/handoff` |
 | `make check-scan-lane`, `make check-scan-top`, `make flat-timing`, `make clock-report-lane`, `make clock-report-top` | Own checks on the routed levels |
 | `make check-reset-x` | Four-state reset simulation in Icarus |
