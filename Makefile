@@ -17,6 +17,27 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # swap critical cells to SLVT.
 SYNTH_VT := LVT RVT
 
+# ============================================================================
+# Speed grade
+# ============================================================================
+# GRADE = 1060 builds release 1.0's engine, flow variant base. GRADE = 1150
+# builds the 1.15 GHz grade, flow variant g1150: its own constraints, and the
+# settings in flow/mre_lane/g1150 and flow/mre/g1150 over those of base, a
+# file a stage. Each grade has its own thread count, the one that its
+# release was built at, since routing differs between counts.
+GRADE ?= 1060
+ifeq ($(GRADE),1060)
+GRADE_VARIANT := base
+GRADE_NAME    :=
+GRADE_CORES   := 8
+else ifeq ($(GRADE),1150)
+GRADE_VARIANT := g1150
+GRADE_NAME    := _1150
+GRADE_CORES   := 12
+else
+$(error GRADE is 1060 or 1150)
+endif
+
 # The flow's steps within one call run in order, even under make -j
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK) \
        DONT_USE_CELLS="$(DONT_USE)"
@@ -40,24 +61,30 @@ memset:
 # Lane partition
 # ============================================================================
 LANE_CONFIG  := flow/mre_lane/config.mk
-LANE_VARIANT ?= base
-LANE_CORES   ?= 8
+LANE_VARIANT ?= $(GRADE_VARIANT)
+LANE_CORES   ?= $(GRADE_CORES)
 LANE_RTL     ?= $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv))
 LANE_RESULTS := $(WORK)/results/asap7/mre_lane/$(LANE_VARIANT)
 LANE_LOGS    := $(WORK)/logs/asap7/mre_lane/$(LANE_VARIANT)
 LANE_STAMPS  := $(STAMPS)/mre_lane/$(LANE_VARIANT)
+# The lane's constraints of the grade: the shift mode holds no figure of the
+# core period, so both grades share it.
+LANE_SDC     := constraints/mre_lane$(GRADE_NAME).func.sdc
+LANE_SHIFT   := constraints/mre_lane.shift.sdc
+# Settings of one stage: the base file, then the variant's over it
+lane_mk       = $(foreach stage,$(1),flow/mre_lane/$(stage).mk $(wildcard flow/mre_lane/$(LANE_VARIANT)/$(stage).mk))
 LANE_ORFS     = $(ORFS) DESIGN_CONFIG=$(LANE_CONFIG) FLOW_VARIANT=$(LANE_VARIANT) NUM_CORES=$(LANE_CORES) \
                 VERILOG_FILES="$(abspath $(LANE_RTL))"
 
-LANE_NETLIST_INPUTS := $(LANE_RTL) flow/mre_lane/synth.mk flow/common/synth.tcl \
+LANE_NETLIST_INPUTS := $(LANE_RTL) $(call lane_mk,synth) flow/common/synth.tcl \
                        build/memset/lib/fakeram_256x64.lib build/memset/lib/fakeregfile_128x64.lib
 # Each stage reads its own settings and those of the stages before it
 LANE_FLOORPLAN_INPUTS := $(LANE_RESULTS)/1_synth.odb $(LANE_RESULTS)/1_synth.sdc \
-                         flow/mre_lane/synth.mk flow/mre_lane/floorplan.mk flow/common/scan_swap.tcl \
+                         $(call lane_mk,synth floorplan) flow/common/scan_swap.tcl \
                          flow/mre_lane/macros.tcl flow/common/taps.tcl flow/mre_lane/pdn.tcl \
                          build/memset/lef/fakeram_256x64.lef build/memset/lef/fakeregfile_128x64.lef
 LANE_PLACE_INPUTS := $(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc \
-                     flow/mre_lane/synth.mk flow/mre_lane/floorplan.mk flow/mre_lane/place.mk \
+                     $(call lane_mk,synth floorplan place) \
                      flow/mre_lane/pins.tcl flow/common/scan_stitch.tcl
 
 lane-netlist: memset
@@ -67,9 +94,9 @@ lane-netlist: memset
 # The database reads the constraints that the netlist step copied, so they
 # are copied afresh here.
 lane-synth: lane-netlist
-	$(STAGE) $(LANE_STAMPS)/synth.hash $(LANE_RESULTS)/1_2_yosys.v constraints/mre_lane.func.sdc flow/mre_lane/synth.mk \
+	$(STAGE) $(LANE_STAMPS)/synth.hash $(LANE_RESULTS)/1_2_yosys.v $(LANE_SDC) $(call lane_mk,synth) \
 	    +$(LANE_RESULTS)/1_synth.odb -- \
-	    bash -c 'cp constraints/mre_lane.func.sdc $(LANE_RESULTS)/1_2_yosys.sdc && $(LANE_ORFS) do-1_synth'
+	    bash -c 'cp $(LANE_SDC) $(LANE_RESULTS)/1_2_yosys.sdc && $(LANE_ORFS) do-1_synth'
 
 lane-floorplan: lane-synth
 	$(STAGE) $(LANE_STAMPS)/floorplan.hash $(LANE_FLOORPLAN_INPUTS) -- \
@@ -81,16 +108,17 @@ lane-global-place: lane-floorplan
 
 lane-place: lane-global-place
 	$(STAGE) $(LANE_STAMPS)/place.hash $(LANE_RESULTS)/3_3_place_gp.odb $(LANE_RESULTS)/2_floorplan.sdc \
-	    flow/mre_lane/synth.mk flow/mre_lane/floorplan.mk flow/mre_lane/place.mk flow/common/supplies.tcl -- \
+	    $(call lane_mk,synth floorplan place) flow/common/supplies.tcl -- \
 	    $(LANE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Constraints, memories and supplies of the placed lane, in each mode. The
 # legalised database is judged, since the grid check needs cells on rows.
 lane-gate: lane-place
 	$(STAGE) $(LANE_STAMPS)/gate.hash $(LANE_RESULTS)/3_place.odb flow/common/gate.tcl \
-	    constraints/mre_lane.func.sdc constraints/mre_lane.shift.sdc -- \
+	    $(LANE_SDC) $(LANE_SHIFT) -- \
 	    bash -c 'for mode in func shift; do \
-	                 GATE_ODB=$(LANE_RESULTS)/3_place.odb GATE_SDC=$(CURDIR)/constraints/mre_lane.$$mode.sdc \
+	                 sdc=$$([ $$mode = func ] && echo $(LANE_SDC) || echo $(LANE_SHIFT)); \
+	                 GATE_ODB=$(LANE_RESULTS)/3_place.odb GATE_SDC=$(CURDIR)/$$sdc \
 	                 GATE_ENDPOINTS=$$([ $$mode = func ] && echo 1 || echo 0) \
 	                 $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/gate.tcl RUN_LOG_NAME_STEM=3_gate_$$mode || exit 1; \
 	             done'
@@ -101,12 +129,11 @@ lane-grt-timing: lane-place
 
 lane-cts: lane-place
 	$(STAGE) $(LANE_STAMPS)/cts.hash $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc \
-	    flow/mre_lane/synth.mk flow/mre_lane/floorplan.mk flow/mre_lane/place.mk flow/mre_lane/cts.mk \
-	    flow/common/cts_pre.tcl flow/common/cts_post.tcl constraints/mre_lane.func.sdc -- \
+	    $(call lane_mk,synth floorplan place cts) \
+	    flow/common/cts_pre.tcl flow/common/cts_post.tcl $(LANE_SDC) -- \
 	    $(LANE_ORFS) do-cts
 
-LANE_ROUTE_SETTINGS := flow/mre_lane/synth.mk flow/mre_lane/floorplan.mk flow/mre_lane/place.mk \
-                       flow/mre_lane/cts.mk flow/mre_lane/route.mk
+LANE_ROUTE_SETTINGS := $(call lane_mk,synth floorplan place cts route)
 
 lane-grt: lane-cts
 	$(STAGE) $(LANE_STAMPS)/grt.hash $(LANE_RESULTS)/4_cts.odb $(LANE_RESULTS)/4_cts.sdc $(LANE_ROUTE_SETTINGS) -- \
@@ -119,7 +146,7 @@ lane-route: lane-grt
 # Final database, netlist, parasitics and GDS
 lane-final: lane-route
 	$(STAGE) $(LANE_STAMPS)/final.hash $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route.sdc $(LANE_ROUTE_SETTINGS) \
-	    flow/mre_lane/final.mk flow/common/eco.tcl flow/common/eco_apply.tcl -- \
+	    $(call lane_mk,final) flow/common/eco.tcl flow/common/eco_apply.tcl -- \
 	    bash -c '$(LANE_ORFS) do-6_1_fill do-6_1_fill.sdc && \
 	             $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
 	             $(LANE_ORFS) do-6_final.sdc do-6_report do-gds'
@@ -130,7 +157,7 @@ LANE_VIEW_STAGE ?= 6_final
 lane-abstract: $(if $(filter 6_final,$(LANE_VIEW_STAGE)),lane-final,lane-place)
 	$(STAGE) $(LANE_STAMPS)/abstract.hash $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb flow/mre_lane/abstract.tcl \
 	    $(if $(filter 6_final,$(LANE_VIEW_STAGE)),$(LANE_RESULTS)/6_final.spef) \
-	    constraints/mre_lane.func.sdc flow/mre_lane/synth.mk flow/mre_lane/floorplan.mk -- \
+	    $(LANE_SDC) $(call lane_mk,synth floorplan) -- \
 	    bash -c 'for corner in slow typical fast; do \
 	                 ABSTRACT_ODB=$(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb ABSTRACT_CORNER=$$corner \
 	                 ABSTRACT_PROPAGATED=$(if $(filter 3_%,$(LANE_VIEW_STAGE)),0,1) ABSTRACT_DIR=$(LANE_RESULTS) \
@@ -143,47 +170,50 @@ lane-abstract: $(if $(filter 6_final,$(LANE_VIEW_STAGE)),lane-final,lane-place)
 # Top level
 # ============================================================================
 TOP_CONFIG  := flow/mre/config.mk
-TOP_VARIANT ?= base
-TOP_CORES   ?= 4
+TOP_VARIANT ?= $(GRADE_VARIANT)
+TOP_CORES   ?= $(GRADE_CORES)
 TOP_RTL     ?= $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv rtl/lane/*.sv))
 TOP_RESULTS := $(WORK)/results/asap7/mre/$(TOP_VARIANT)
 TOP_STAMPS  := $(STAMPS)/mre/$(TOP_VARIANT)
+TOP_SDC     := constraints/mre$(GRADE_NAME).func.sdc
+TOP_SHIFT   := constraints/mre$(GRADE_NAME).shift.sdc
+top_mk       = $(foreach stage,$(1),flow/mre/$(stage).mk $(wildcard flow/mre/$(TOP_VARIANT)/$(stage).mk))
 TOP_ORFS     = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=$(TOP_CORES) \
                VERILOG_FILES="$(abspath $(TOP_RTL))" LANE=$(LANE_RESULTS)
 
 # The netlist alone, with the lanes as black boxes: enough for --early
 top-netlist: memset
-	$(STAGE) $(TOP_STAMPS)/netlist.hash $(TOP_RTL) flow/mre/synth.mk flow/mre/synth_canonicalize.tcl \
+	$(STAGE) $(TOP_STAMPS)/netlist.hash $(TOP_RTL) $(call top_mk,synth) flow/mre/synth_canonicalize.tcl \
 	    build/memset/lib/fakeram_256x64.lib build/memset/lib/fakeregfile_128x64.lib -- \
 	    bash -c '$(TOP_ORFS) clean_synth && $(TOP_ORFS) ASAP7_USE_VT="$(SYNTH_VT)" $(TOP_RESULTS)/1_2_yosys.v'
 
 top-synth: top-netlist lane-abstract
-	$(STAGE) $(TOP_STAMPS)/synth.hash $(TOP_RESULTS)/1_2_yosys.v constraints/mre.func.sdc flow/mre/synth.mk \
+	$(STAGE) $(TOP_STAMPS)/synth.hash $(TOP_RESULTS)/1_2_yosys.v $(TOP_SDC) $(call top_mk,synth) \
 	    $(LANE_RESULTS)/mre_lane.lef $(LANE_RESULTS)/mre_lane_slow.lib +$(TOP_RESULTS)/1_synth.odb -- \
-	    bash -c 'cp constraints/mre.func.sdc $(TOP_RESULTS)/1_2_yosys.sdc && $(TOP_ORFS) do-1_synth'
+	    bash -c 'cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc && $(TOP_ORFS) do-1_synth'
 
 top-floorplan: top-synth
 	$(STAGE) $(TOP_STAMPS)/floorplan.hash $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc \
-	    flow/mre/synth.mk flow/mre/floorplan.mk \
+	    $(call top_mk,synth floorplan) \
 	    $(LANE_RESULTS)/mre_lane.lef flow/common/scan_swap.tcl \
 	    flow/mre/outline.tcl flow/mre/macros.tcl flow/common/taps.tcl flow/mre/pdn.tcl -- \
 	    $(TOP_ORFS) do-floorplan
 
 top-place: top-floorplan
 	$(STAGE) $(TOP_STAMPS)/place.hash $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
-	    flow/mre/synth.mk flow/mre/floorplan.mk flow/mre/place.mk flow/mre/pins.tcl \
+	    $(call top_mk,synth floorplan place) flow/mre/pins.tcl \
 	    flow/common/scan_stitch.tcl flow/common/supplies.tcl $(LANE_RESULTS)/mre_lane_slow.lib $(LANE_RESULTS)/mre_lane_fast.lib \
 	    $(LANE_RESULTS)/mre_lane_scan.txt -- \
 	    $(TOP_ORFS) do-place
 
-TOP_ROUTE_SETTINGS := flow/mre/synth.mk flow/mre/floorplan.mk flow/mre/place.mk flow/mre/cts.mk flow/mre/route.mk
+TOP_ROUTE_SETTINGS := $(call top_mk,synth floorplan place cts route)
 
 # The tree stage ends with the lane clock chains balanced flat on a global
 # route, with the lanes' routed netlist and parasitics (grt_balance.tcl)
 top-cts: top-place lane-final
 	$(STAGE) $(TOP_STAMPS)/cts.hash $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_ROUTE_SETTINGS) \
 	    flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/mre/cts_post.tcl flow/mre/lane_tree.tcl flow/mre/lane_chain.tcl \
-	    constraints/mre.func.sdc \
+	    $(TOP_SDC) \
 	    $(LANE_RESULTS)/mre_lane_slow.lib $(LANE_RESULTS)/mre_lane_tree.txt \
 	    flow/mre/grt_balance.tcl flow/mre/balance_flat.tcl $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef -- \
 	    bash -c '$(TOP_ORFS) do-cts && \
@@ -200,7 +230,7 @@ top-route: top-grt
 # Final database, netlist, parasitics and GDS with the lane's GDS merged
 top-final: top-route lane-final
 	$(STAGE) $(TOP_STAMPS)/final.hash $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_ROUTE_SETTINGS) \
-	    flow/mre/final.mk flow/mre/final_pre.tcl flow/mre/balance.tcl flow/mre/balance_flat.tcl constraints/mre.func.sdc \
+	    $(call top_mk,final) flow/mre/final_pre.tcl flow/mre/balance.tcl flow/mre/balance_flat.tcl $(TOP_SDC) \
 	    flow/common/eco.tcl flow/mre/eco_ports.tcl flow/common/eco_apply.tcl \
 	    $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef -- \
 	    bash -c '$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc && \

@@ -3,7 +3,7 @@
 # ============================================================================
 # tclsh stage.tcl STAMP INPUT... -- COMMAND...
 # The stamp holds the SHA-256 of the inputs and the command, less its thread
-# count. A stage whose stamp matches is skipped, and a failed stage loses
+# counts (NUM_CORES=N and -threads N). A stage whose stamp matches is skipped, and a failed stage loses
 # its stamp. An input written as +FILE is an output instead: the stage also
 # runs when that file is missing, since an earlier stage may clean it away.
 
@@ -34,6 +34,7 @@ foreach input $inputs {
     lappend digest [lindex [exec sha256sum $input] 0]
 }
 regsub -all {NUM_CORES=\S+} $command {} hashed_command
+regsub -all -- {-threads\s+\S+} $hashed_command {} hashed_command
 lappend digest $hashed_command
 set channel [open "|sha256sum" r+]
 puts -nonewline $channel [join $digest \n]

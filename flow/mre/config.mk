@@ -11,3 +11,7 @@ include $(ROOT)/flow/mre/place.mk
 include $(ROOT)/flow/mre/cts.mk
 include $(ROOT)/flow/mre/route.mk
 include $(ROOT)/flow/mre/final.mk
+
+# A speed grade's flow variant sets some of these again, in files named as
+# the base ones, so that each stays with its stage.
+include $(wildcard $(ROOT)/flow/mre/$(FLOW_VARIANT)/*.mk)

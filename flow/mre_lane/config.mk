@@ -11,3 +11,7 @@ include $(ROOT)/flow/mre_lane/place.mk
 include $(ROOT)/flow/mre_lane/cts.mk
 include $(ROOT)/flow/mre_lane/route.mk
 include $(ROOT)/flow/mre_lane/final.mk
+
+# A speed grade's flow variant sets some of these again, in files named as
+# the base ones, so that each stays with its stage.
+include $(wildcard $(ROOT)/flow/mre_lane/$(FLOW_VARIANT)/*.mk)
