@@ -30,10 +30,15 @@ ifeq ($(GRADE),1060)
 GRADE_VARIANT := base
 GRADE_NAME    :=
 GRADE_CORES   := 8
+GRADE_LANE_CTS :=
+GRADE_TOP_CTS  :=
 else ifeq ($(GRADE),1150)
 GRADE_VARIANT := g1150
 GRADE_NAME    := _1150
 GRADE_CORES   := 12
+# Scripts that only the grade's stages read
+GRADE_LANE_CTS := flow/common/gate_pre.tcl flow/common/gate_post.tcl
+GRADE_TOP_CTS  := flow/common/gate_pre.tcl flow/common/gate_post.tcl
 else
 $(error GRADE is 1060 or 1150)
 endif
@@ -130,7 +135,7 @@ lane-grt-timing: lane-place
 lane-cts: lane-place
 	$(STAGE) $(LANE_STAMPS)/cts.hash $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc \
 	    $(call lane_mk,synth floorplan place cts) \
-	    flow/common/cts_pre.tcl flow/common/cts_post.tcl $(LANE_SDC) -- \
+	    flow/common/cts_pre.tcl flow/common/cts_post.tcl $(LANE_SDC) $(GRADE_LANE_CTS) -- \
 	    $(LANE_ORFS) do-cts
 
 LANE_ROUTE_SETTINGS := $(call lane_mk,synth floorplan place cts route)
@@ -215,7 +220,8 @@ top-cts: top-place lane-final
 	    flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/mre/cts_post.tcl flow/mre/lane_tree.tcl flow/mre/lane_chain.tcl \
 	    $(TOP_SDC) \
 	    $(LANE_RESULTS)/mre_lane_slow.lib $(LANE_RESULTS)/mre_lane_tree.txt \
-	    flow/mre/grt_balance.tcl flow/mre/balance_flat.tcl $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef -- \
+	    flow/mre/grt_balance.tcl flow/mre/balance_flat.tcl $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef \
+	    $(GRADE_TOP_CTS) -- \
 	    bash -c '$(TOP_ORFS) do-cts && \
 	             $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mre/grt_balance.tcl RUN_LOG_NAME_STEM=4_2_balance'
 
@@ -255,10 +261,20 @@ check-floorplan: lane-place
 	    $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 early-lane: lane-place
-	signoff run signoff/mre_lane.toml --early $(LANE_RESULTS)/3_place.odb --out build/signoff/mre_lane.early
+	signoff run signoff/mre_lane$(GRADE_NAME).toml --early $(LANE_RESULTS)/3_place.odb \
+	    --out build/signoff/mre_lane$(GRADE_NAME).early
 
 early-top: top-netlist
-	signoff run signoff/mre.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/mre.early
+	signoff run signoff/mre$(GRADE_NAME).toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/mre$(GRADE_NAME).early
+
+# The 1.15 GHz grade's constraints on its synthesised netlists
+.PHONY: early-grade
+early-grade:
+	$(MAKE) --no-print-directory GRADE=1150 lane-netlist top-netlist
+	signoff run signoff/mre_lane_1150.toml --early build/flow/results/asap7/mre_lane/g1150/1_2_yosys.v \
+	    --out build/signoff/mre_lane_1150.early
+	signoff run signoff/mre_1150.toml --early build/flow/results/asap7/mre/g1150/1_2_yosys.v \
+	    --out build/signoff/mre_1150.early
 
 # ============================================================================
 # Bad inputs: each check must fail on its own case
@@ -310,10 +326,13 @@ FLAT_TOP_SPEF     ?= $(TOP_RESULTS)/6_final.spef
 FLAT_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
 FLAT_LANE_SPEF    ?= $(LANE_RESULTS)/6_final.spef
 FLAT_INPUTS        = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-                     FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF)
+                     FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
+                     FLAT_FUNC_SDC=$(CURDIR)/$(TOP_SDC) FLAT_SHIFT_SDC=$(CURDIR)/$(TOP_SHIFT)
+# Reports of each grade in a folder of their own
+FLAT_DIR          := build/flat$(GRADE_NAME)
 
 flat-timing:
-	$(FLAT_INPUTS) sta -no_init -exit -threads 1 scripts/flat_timing.tcl
+	$(FLAT_INPUTS) FLAT_OUT=$(FLAT_DIR) sta -no_init -exit -threads 1 scripts/flat_timing.tcl
 
 CLOCK_LANE_STAGE ?= 6_final
 CLOCK_TOP_STAGE  ?= 6_final
@@ -322,6 +341,7 @@ clock-report-lane:
 	for corner in slow fast; do \
 	    CLOCK_ODB=$(LANE_RESULTS)/$(CLOCK_LANE_STAGE).odb CLOCK_SDC=$(LANE_RESULTS)/$(CLOCK_LANE_STAGE).sdc \
 	    CLOCK_SPEF=$(if $(filter 6_final,$(CLOCK_LANE_STAGE)),$(LANE_RESULTS)/6_final.spef) CLOCK_CORNER=$$corner \
+	    CLOCK_REPORT=$(FLAT_DIR)/clock_mre_lane_database_$$corner.txt \
 	        openroad -no_init -exit -threads 1 scripts/clock_report.tcl || exit 1; \
 	done
 
@@ -331,9 +351,10 @@ clock-report-top:
 	for corner in slow fast; do \
 	    CLOCK_ODB=$(TOP_RESULTS)/$(CLOCK_TOP_STAGE).odb CLOCK_SDC=$(TOP_RESULTS)/$(CLOCK_TOP_STAGE).sdc \
 	    CLOCK_SPEF=$(if $(filter 6_final,$(CLOCK_TOP_STAGE)),$(TOP_RESULTS)/6_final.spef) CLOCK_CORNER=$$corner \
-	    CLOCK_LIBS=$(LANE_RESULTS)/mre_lane_$$corner.lib \
+	    CLOCK_LIBS=$(LANE_RESULTS)/mre_lane_$$corner.lib CLOCK_REPORT=$(FLAT_DIR)/clock_mre_database_$$corner.txt \
 	        openroad -no_init -exit -threads 1 scripts/clock_report.tcl || exit 1; \
-	    $(FLAT_INPUTS) CLOCK_CORNER=$$corner sta -no_init -exit -threads 1 scripts/clock_report.tcl || exit 1; \
+	    $(FLAT_INPUTS) CLOCK_CORNER=$$corner CLOCK_SDC=$(CURDIR)/$(TOP_SDC) CLOCK_REPORT=$(FLAT_DIR)/clock_mre_flat_$$corner.txt \
+	        sta -no_init -exit -threads 1 scripts/clock_report.tcl || exit 1; \
 	done
 
 # ----------------------------------------------------------------------------
@@ -364,7 +385,7 @@ check-withdrawn-final:
 
 SCAN_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
 SCAN_TOP_NETLIST  ?= $(TOP_RESULTS)/6_final.v
-SCAN_CASES        := build/scan/cases
+SCAN_CASES        := build/scan/cases$(GRADE_NAME)
 
 check-scan-lane:
 	tclsh scripts/scan_shift.tcl $(SCAN_LANE_NETLIST)
@@ -383,7 +404,7 @@ check-scan-case:
 # ----------------------------------------------------------------------------
 # Bad inputs of the checks on the routed levels
 # ----------------------------------------------------------------------------
-FINAL_CASES := $(WORK)/cases_final
+FINAL_CASES := $(WORK)/cases_final$(GRADE_NAME)
 
 .PHONY: check-cases-final
 check-cases-final: check-scan-case
@@ -422,14 +443,15 @@ OWN_CHECKS := check-reset-x check-withdrawn-final check-slvt check-channels chec
 # The lane's run comes first, since the top's levels check reads its
 # verdict. The top's run and the own checks then go side by side.
 signoff: lane-final top-final
-	failed=0; mkdir -p build/signoff; \
-	signoff run signoff/mre_lane.toml --out build/signoff/mre_lane || failed=1; \
-	signoff run signoff/mre.toml --out build/signoff/mre > build/signoff/mre.log 2>&1 & top=$$!; \
+	failed=0; mkdir -p build/signoff $(FLAT_DIR); \
+	signoff run signoff/mre_lane$(GRADE_NAME).toml --out build/signoff/mre_lane$(GRADE_NAME) || failed=1; \
+	signoff run signoff/mre$(GRADE_NAME).toml --out build/signoff/mre$(GRADE_NAME) \
+	    > build/signoff/mre$(GRADE_NAME).log 2>&1 & top=$$!; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; failed=1; }; \
 	done; \
 	wait $$top || failed=1; \
-	cat build/signoff/mre.log; \
+	cat build/signoff/mre$(GRADE_NAME).log; \
 	exit $$failed
 
 # ============================================================================

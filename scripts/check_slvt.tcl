@@ -2,8 +2,9 @@
 # check_slvt.tcl : SLVT share of one level's instances
 # ============================================================================
 # Run as openroad -exit -no_init scripts/check_slvt.tcl with CHECK_ODB the
-# placed or final database. A hardened block counts as one instance here,
-# since every level is judged on its own database.
+# placed or final database. The share is of the placed instances, fill,
+# decap and tap cells aside, as the design's size counts them. A hardened
+# block counts as one instance, since every level is judged on its own.
 
 set limit_percent 35.0
 
@@ -23,8 +24,13 @@ set instances 0
 set cells     0
 set slvt      0
 set unplaced  0
+set physical  0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+        incr physical
+        continue
+    }
     incr instances
     if {[$master isCore]} {
         incr cells
@@ -47,8 +53,8 @@ if {$unplaced} {
 # Verdict
 # ----------------------------------------------------------------------------
 set percent [expr {100.0 * $slvt / $instances}]
-puts [format "check_slvt: %s, %d SLVT of %d instances (%.1f%%), limit %.0f%%" \
-          [$block getName] $slvt $instances $percent $limit_percent]
+puts [format "check_slvt: %s, %d SLVT of %d instances (%.1f%%), limit %.0f%%, %d fill, decap and tap cells aside" \
+          [$block getName] $slvt $instances $percent $limit_percent $physical]
 puts [format "check_slvt: %d standard cells, %.1f%% of them SLVT" $cells [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]]
 if {$percent > $limit_percent} {
     error [format "check_slvt: SLVT is %.1f%% of instances, above %.0f%%" $percent $limit_percent]

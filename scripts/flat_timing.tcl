@@ -18,6 +18,9 @@ set top_spef     [setting FLAT_TOP_SPEF     $results/mre/base/6_final.spef]
 set lane_netlist [setting FLAT_LANE_NETLIST $results/mre_lane/base/6_final.v]
 set lane_spef    [setting FLAT_LANE_SPEF    $results/mre_lane/base/6_final.spef]
 set out          [file normalize [setting FLAT_OUT $root/build/flat]]
+set constraints  [dict create \
+    func  [setting FLAT_FUNC_SDC  $root/constraints/mre.func.sdc] \
+    shift [setting FLAT_SHIFT_SDC $root/constraints/mre.shift.sdc]]
 set summary      [setting FLAT_SUMMARY $out/summary.txt]
 set clocks       [setting FLAT_CLOCKS propagated]
 set modes        [setting FLAT_MODES {func shift}]
@@ -174,7 +177,7 @@ if {[info exists ::env(FLAT_SESSION)]} {
     if {$clocks eq "propagated"} {
         set ::clock_tree_built 1
     }
-    read_sdc $root/constraints/mre.$mode.sdc
+    read_sdc [dict get $constraints $mode]
     if {$clocks eq "propagated"} {
         set_propagated_clock [all_clocks]
     }
@@ -323,7 +326,7 @@ set tool   [setting FLAT_STA sta]
 set script [file normalize [info script]]
 
 foreach file [concat $top_netlist $top_spef $lane_netlist $lane_spef $libraries(slow) $libraries(fast) \
-                  $root/constraints/mre.func.sdc $root/constraints/mre.shift.sdc] {
+                  [dict values $constraints]] {
     if {![file readable $file]} {
         fail "missing input $file"
     }

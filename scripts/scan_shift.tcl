@@ -284,7 +284,9 @@ close $channel
 if {![regexp {\mmodule\s+\\?([\w$]+)} $head -> first]} {
     fail "no module in [lindex $netlists 0]"
 }
-set work [file join $root build scan $first.[file rootname [file tail [lindex $netlists 0]]]]
+# One folder a netlist, named with its flow variant's folder
+set netlist [lindex $netlists 0]
+set work [file join $root build scan $first.[file tail [file dirname $netlist]].[file rootname [file tail $netlist]]]
 file mkdir $work
 
 set ::env(TMPDIR) /tmp
