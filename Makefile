@@ -468,13 +468,14 @@ pictures: lane-place top-place
 # Continuous integration
 # ============================================================================
 # Every landing: lock, design, bench, coverage and mutants at the top, where the lanes
-# are tested, then the lane's flow and the constraint checks of both levels.
+# are tested, then the lane's flow and the constraint checks of both levels,
+# in both grades.
 # The bench and the lane's flow run side by side, each at its own thread count.
 .PHONY: ci-parts
 ci:
 	$(MAKE) --no-print-directory -j4 ci-parts
 
-ci-parts: ci-bench ci-flow check-reset-x check-own-cases check-cases
+ci-parts: ci-bench ci-flow early-grade check-reset-x check-own-cases check-cases
 
 ci-bench:
 	signoff run signoff/mre.toml --only lock,design,bench,coverage,mutants --out build/signoff/mre.ci

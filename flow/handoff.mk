@@ -6,7 +6,7 @@
 # make -o lane-final -o top-final) to take the databases as they stand.
 
 HANDOFF_RUN     ?= unnamed
-HANDOFF_DIR     ?= $(CURDIR)/build/handoff
+HANDOFF_DIR     ?= $(CURDIR)/build/handoff$(GRADE_NAME)
 HANDOFF_THREADS ?= 2
 HANDOFF_AFTER   ?= lane-final top-final
 HANDOFF_LANE_IN ?= $(LANE_RESULTS)
@@ -27,20 +27,21 @@ HANDOFF_RUN_ARGS = NUM_CORES=$(HANDOFF_THREADS) LOG_DIR=$(HANDOFF_DIR)/logs \
 # ----------------------------------------------------------------------------
 # Views of one level
 # ----------------------------------------------------------------------------
-# $(1) name, $(2) flow command, $(3) final results, $(4) block view folders
+# $(1) name, $(2) flow command, $(3) final results, $(4) block view folders,
+# $(5) and $(6) the grade's constraints of each mode
 define handoff_level
 	rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/logs
 	HANDOFF_STEP=extract HANDOFF_NAME=$(1) HANDOFF_ODB=$(3)/6_final.odb HANDOFF_OUT=$(HANDOFF_DIR)/$(1) \
 	    $(2) $(HANDOFF_RUN_ARGS) RUN_LOG_NAME_STEM=$(1)_extract
 	for corner in slow typical fast; do \
 	    HANDOFF_STEP=liberty HANDOFF_NAME=$(1) HANDOFF_ODB=$(3)/6_final.odb HANDOFF_OUT=$(HANDOFF_DIR)/$(1) \
-	    HANDOFF_CORNER=$$corner HANDOFF_SDC=$(CURDIR)/constraints/$(1).func.sdc \
+	    HANDOFF_CORNER=$$corner HANDOFF_SDC=$(CURDIR)/$(5) \
 	    HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef HANDOFF_BLOCKS="$(4)" \
 	        $(2) $(HANDOFF_RUN_ARGS) RUN_LOG_NAME_STEM=$(1)_liberty_$$corner || exit 1; \
 	done
 	for mode in func shift; do \
 	    HANDOFF_STEP=sdc HANDOFF_NAME=$(1) HANDOFF_ODB=$(3)/6_final.odb HANDOFF_OUT=$(HANDOFF_DIR)/$(1) \
-	    HANDOFF_MODE=$$mode HANDOFF_SDC=$(CURDIR)/constraints/$(1).$$mode.sdc \
+	    HANDOFF_MODE=$$mode HANDOFF_SDC=$(CURDIR)/$$([ $$mode = func ] && echo $(5) || echo $(6)) \
 	    HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef HANDOFF_BLOCKS="$(4)" \
 	        $(2) $(HANDOFF_RUN_ARGS) RUN_LOG_NAME_STEM=$(1)_sdc_$$mode || exit 1; \
 	done
@@ -50,9 +51,9 @@ endef
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-HANDOFF_LANE_VIEWS = $(call handoff_level,mre_lane,$(LANE_ORFS),$(HANDOFF_LANE_IN),)
+HANDOFF_LANE_VIEWS = $(call handoff_level,mre_lane,$(LANE_ORFS),$(HANDOFF_LANE_IN),,$(LANE_SDC),$(LANE_SHIFT))
 # The top's lanes are timed by the lane's views of this hand-off
-HANDOFF_TOP_VIEWS  = $(call handoff_level,mre,$(TOP_ORFS),$(HANDOFF_TOP_IN),$(HANDOFF_DIR)/mre_lane)
+HANDOFF_TOP_VIEWS  = $(call handoff_level,mre,$(TOP_ORFS),$(HANDOFF_TOP_IN),$(HANDOFF_DIR)/mre_lane,$(TOP_SDC),$(TOP_SHIFT))
 HANDOFF_MANIFEST   = $(PYTHON_EXE) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --run $(HANDOFF_RUN) \
                          --lane-in $(HANDOFF_LANE_IN) --top-in $(HANDOFF_TOP_IN)
 

@@ -200,8 +200,10 @@ if {$::env(GATE_HOOK) eq "root"} {
 # their order. A swap keeps each net's route, so the parasitics are
 # estimated again from the same route for every choice. All gates take
 # each choice at once, since each gate's buffer moves its own registers.
+# The tree stage's session lacks the routing layers that the platform's
+# global-route settings read
+lassign $::env(GATE_ROUTING_LAYERS) ::env(MIN_ROUTING_LAYER) ::env(MAX_ROUTING_LAYER) ::env(MIN_CLK_ROUTING_LAYER)
 source $::env(FASTROUTE_TCL)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set buffer_choices {}
 foreach size {BUFx2 BUFx4 BUFx6f BUFx12 BUFx24} {

@@ -9,3 +9,4 @@ export POST_CTS_TCL    = $(ROOT)/flow/common/gate_post.tcl
 export GATE_CLOCK_PORT = clk
 export GATE_HOOK       = level
 export GATE_NEXT_TCL   = $(ROOT)/flow/mre/cts_post.tcl
+export GATE_ROUTING_LAYERS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER)

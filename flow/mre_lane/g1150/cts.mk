@@ -8,3 +8,4 @@ export POST_CTS_TCL    = $(ROOT)/flow/common/gate_post.tcl
 export GATE_CLOCK_PORT = clk
 export GATE_HOOK       = root
 export GATE_NEXT_TCL   = $(ROOT)/flow/common/cts_post.tcl
+export GATE_ROUTING_LAYERS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER)
