@@ -442,10 +442,11 @@ OWN_CHECKS := check-reset-x check-withdrawn-final check-slvt check-channels chec
 .PHONY: signoff
 # The lane's run comes first, since the top's levels check reads its
 # verdict. The top's run and the own checks then go side by side.
+# SIGNOFF_ARGS passes options to both runs, such as --release or --record.
 signoff: lane-final top-final
 	failed=0; mkdir -p build/signoff $(FLAT_DIR); \
-	signoff run signoff/mre_lane$(GRADE_NAME).toml --out build/signoff/mre_lane$(GRADE_NAME) || failed=1; \
-	signoff run signoff/mre$(GRADE_NAME).toml --out build/signoff/mre$(GRADE_NAME) \
+	signoff run signoff/mre_lane$(GRADE_NAME).toml $(SIGNOFF_ARGS) --out build/signoff/mre_lane$(GRADE_NAME) || failed=1; \
+	signoff run signoff/mre$(GRADE_NAME).toml $(SIGNOFF_ARGS) --out build/signoff/mre$(GRADE_NAME) \
 	    > build/signoff/mre$(GRADE_NAME).log 2>&1 & top=$$!; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; failed=1; }; \
@@ -457,11 +458,15 @@ signoff: lane-final top-final
 # ============================================================================
 # Layout pictures
 # ============================================================================
-pictures: lane-place top-place
-	mkdir -p build/pictures
-	PICTURE_ODB=$(LANE_RESULTS)/3_place.odb PICTURE_PNG=build/pictures/mre_lane PICTURE_RES=0.1 \
+# PICTURE_STAGE = 6_final takes the routed databases as they stand
+PICTURE_STAGE ?= 3_place
+PICTURE_DIR   := build/pictures$(GRADE_NAME)
+
+pictures: $(if $(filter 3_place,$(PICTURE_STAGE)),lane-place top-place)
+	mkdir -p $(PICTURE_DIR)
+	PICTURE_ODB=$(LANE_RESULTS)/$(PICTURE_STAGE).odb PICTURE_PNG=$(PICTURE_DIR)/mre_lane_$(PICTURE_STAGE) PICTURE_RES=0.1 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init scripts/picture.tcl
-	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=build/pictures/mre PICTURE_RES=0.25 \
+	PICTURE_ODB=$(TOP_RESULTS)/$(PICTURE_STAGE).odb PICTURE_PNG=$(PICTURE_DIR)/mre_$(PICTURE_STAGE) PICTURE_RES=0.25 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init scripts/picture.tcl
 
 # ============================================================================
