@@ -44,7 +44,11 @@ if {![dict size $nets]} {
 # ----------------------------------------------------------------------------
 # Copies of each driver, a group of loads each
 # ----------------------------------------------------------------------------
+# A global route of the routed database gives every net its guides, which
+# the incremental route and the detailed router then start from
 remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion
 global_route -start_incremental
 
 set touched [dict create]
