@@ -44,11 +44,8 @@ if {![dict size $nets]} {
 # ----------------------------------------------------------------------------
 # Copies of each driver, a group of loads each
 # ----------------------------------------------------------------------------
-# A global route of the routed database gives every net its guides, which
-# the incremental route and the detailed router then start from
 remove_fillers
 source $::env(FASTROUTE_TCL)
-global_route -allow_congestion
 global_route -start_incremental
 
 set touched [dict create]
@@ -105,23 +102,17 @@ dict for {name net} $nets {
     puts "eco_split: $name, [llength $loads] loads on [[$inst getMaster] getName], in $parts parts"
 }
 
-# Legal sites for the copies, and the nets of any cell that moved
-set before [dict create]
+# Legal sites for the copies alone: every other cell is locked, since a
+# moved neighbour would need wires that the incremental route leaves out
+set locked {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getLocation]
+    if {[string match *_split* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
 }
 detailed_placement
-foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] eq [$inst getLocation]} continue
-    if {![string match *_split* [$inst getName]]} {
-        puts "eco_split: [$inst getName] moved"
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
