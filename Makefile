@@ -32,8 +32,6 @@ GRADE_NAME    :=
 GRADE_CORES   := 8
 GRADE_LANE_CTS :=
 GRADE_TOP_CTS  :=
-GRADE_LANE_FINAL :=
-GRADE_LANE_SPLIT :=
 else ifeq ($(GRADE),1150)
 GRADE_VARIANT := g1150
 GRADE_NAME    := _1150
@@ -41,8 +39,6 @@ GRADE_CORES   := 12
 # Scripts that only the grade's stages read
 GRADE_LANE_CTS := flow/common/gate_pre.tcl flow/common/gate_post.tcl
 GRADE_TOP_CTS  := flow/common/gate_pre.tcl flow/common/gate_post.tcl
-GRADE_LANE_FINAL := flow/common/eco_split.tcl
-GRADE_LANE_SPLIT  = $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_split.tcl RUN_LOG_NAME_STEM=6_split && $(empty)
 else
 $(error GRADE is 1060 or 1150)
 endif
@@ -155,9 +151,9 @@ lane-route: lane-grt
 # Final database, netlist, parasitics and GDS
 lane-final: lane-route
 	$(STAGE) $(LANE_STAMPS)/final.hash $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route.sdc $(LANE_ROUTE_SETTINGS) \
-	    $(call lane_mk,final) flow/common/eco.tcl flow/common/eco_apply.tcl $(GRADE_LANE_FINAL) -- \
+	    $(call lane_mk,final) flow/common/eco.tcl flow/common/eco_apply.tcl -- \
 	    bash -c '$(LANE_ORFS) do-6_1_fill do-6_1_fill.sdc && \
-	             $(GRADE_LANE_SPLIT)$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+	             $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
 	             $(LANE_ORFS) do-6_final.sdc do-6_report do-gds'
 
 
