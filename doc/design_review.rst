@@ -191,3 +191,24 @@ the following table.
 |      |                                                |          | the memories (L8 meets it) and that the        |                              |
 |      |                                                |          | margin is thin for flat timing.                |                              |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
+| I8   | At 869 ps (1.15 GHz grade) the lane's worst    | High     | In the grade, the gates come off the tree      | Lane and top slack at SS and |
+|      | setup class (114 endpoints, -49.2 ps on L8)    |          | builder and each gated net gets a tree of its  | FF in both modes; clocks     |
+|      | ran from free registers into registers under   |          | own. Each gate is hung on the register tree by | (slew, port skew); flat      |
+|      | the header's clock gate, and the top's (111    |          | a buffer of its own: in the lane at the root   | timing at SS and FF          |
+|      | endpoints, -63.6 ps on T8) between two gates'  |          | net, the free registers' tree behind a delay   | (runs/runs.rst, section 3)   |
+|      | registers. The tree builder puts the clock     |          | buffer there, and at the top at the tree net   |                              |
+|      | gates on a macro tree of their own, which      |          | whose arrival suits the gate. The sizes and    |                              |
+|      | leaves the clock pin by a separate wire, and   |          | flavours of the delay buffer, the gate buffers |                              |
+|      | balances it against the register tree by delay |          | and the gates are chosen on a global route and |                              |
+|      | buffers on the placement estimate. The two     |          | judged on a fresh one (lane: 6.1 ps worst,     |                              |
+|      | trees share only the pin's net, so the 5%      |          | top: 4.3 ps in a trial). Review found that in  |                              |
+|      | derates fall on nearly the whole insertion     |          | the lane the trees still share only the pin's  |                              |
+|      | delay, and routed, the groups were up to 56 ps |          | net and the root buffer, that the choice rests |                              |
+|      | (lane) and 80 ps (top) apart on those paths.   |          | on global routes which move by up to 17 ps     |                              |
+|      |                                                |          | from one to the next, that the choice is made  |                              |
+|      |                                                |          | at SS alone, and that hold at FF in both       |                              |
+|      |                                                |          | modes, the clock slew, the gate enables and    |                              |
+|      |                                                |          | the port skew are judged only by the checks    |                              |
+|      |                                                |          | beside it.                                     |                              |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------+
+
