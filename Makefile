@@ -267,9 +267,11 @@ early-lane: lane-place
 early-top: top-netlist
 	signoff run signoff/mre$(GRADE_NAME).toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/mre$(GRADE_NAME).early
 
-# The 1.15 GHz grade's constraints on its synthesised netlists
+# The 1.15 GHz grade's constraints on its synthesised netlists. The memory
+# set is built here first, so that the grade's own make does not build it
+# beside this one's.
 .PHONY: early-grade
-early-grade:
+early-grade: memset
 	$(MAKE) --no-print-directory GRADE=1150 lane-netlist top-netlist
 	signoff run signoff/mre_lane_1150.toml --early build/flow/results/asap7/mre_lane/g1150/1_2_yosys.v \
 	    --out build/signoff/mre_lane_1150.early
