@@ -102,18 +102,22 @@ as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | Test command: bench, coverage and mutants through `signoff`, the lane's flow through placement with its gate checks, `signoff run --early` on both levels, and the own checks with their bad cases |
+| `make ci` | Test command: bench, coverage and mutants through `signoff`, the lane's flow through placement with its gate checks, `signoff run --early` on both levels in both grades (the 1.15 GHz grade on its synthesised netlists), and the own checks with their bad cases |
 | `make memset` | Builds the restricted memory set under `build/memset` |
 | `make lane-place`, `make top-place` | Flow of each level to detailed placement |
 | `make lane-final`, `make top-final` | Each level to its repaired final database, netlist, parasitics and GDS |
-| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on the lane, then on the top beside every own check on the final databases |
+| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on the lane, then on the top beside every own check on the final databases; `SIGNOFF_ARGS` passes options such as `--release` or `--record` to both runs |
 | `make handoff` | Hand-off views of both levels from their final databases (GDS, LEF, Liberty at SS, TT and FF, Verilog, SPEF, SDC) and a manifest under `build/handoff` |
 | `make check-scan-lane`, `make check-scan-top`, `make flat-timing`, `make clock-report-lane`, `make clock-report-top` | Own checks on the routed levels |
 | `make check-reset-x` | Four-state reset simulation in Icarus |
-| `make pictures` | Placement and congestion pictures of both placed levels under `build/pictures` |
+| `make pictures` | Placement and congestion pictures of both placed levels under `build/pictures` (`PICTURE_STAGE=6_final` for the routed ones) |
+| `GRADE=1150` with any target | The same for the 1.15 GHz grade: flow variant `g1150` (settings in `flow/*/g1150/` over the base ones), its constraints (`constraints/*_1150.*.sdc`, the lane's shift mode shared), `signoff/*_1150.toml`, reports in `build/flat_1150` and `build/handoff_1150` |
 
 Build results go to `build/`, which may be a link to a cache folder. Each
-stage is redone when the content of its inputs changes.
+stage is redone when the content of its inputs or its command changes, its
+thread count aside. Each grade runs at the thread count that its release was
+built at (`LANE_CORES` and `TOP_CORES`: 8 for 1.06 GHz, 12 for 1.15 GHz),
+since routing differs between counts.
 
 ## Layout
 
