@@ -186,3 +186,64 @@ and its workload run with::
     FIGURE packet_interval 24.00
     INFO 17321 cycles, 170 packets admitted, copies checked per lane 340 340 340 340
     BENCH PASS
+
+4. The 1.15 GHz grade
+=====================
+
+The same runs were made on the 1.15 GHz grade's final netlists, within the
+sign-off runs of ``make signoff GRADE=1150`` at commit 476b59b: the top's
+``bench`` on the RTL, the top's ``gatesim`` with TG1's netlist and the lanes
+as RTL, and the lane's ``gatesim`` with all four lanes from LG1's netlist.
+The result folders are ``build/flow/results/asap7/mre/g1150`` (TG1) and
+``build/flow/results/asap7/mre_lane/g1150`` (LG1). Every first copy left at
+12 cycles on every lane and header length, equal to the model, and the
+packet interval was 24.00 cycles, in each netlist and from each start. The
+tables were printed by ``scripts/bench_figures.py`` from the runs' logs. The
+first gives latency and interval, the second the copies checked and
+mismatched on each lane, and the third the first copies measured at each
+header length (count / latency / model).
+
+=== =========== ========================= ======= ===== ============ ======== =====
+Run Netlist     Starts                    Latency Model First copies Interval Bench
+=== =========== ========================= ======= ===== ============ ======== =====
+RTL RTL         single                    12      12    96           24.00    pass
+TG1 synthesized seed1, seed2, seed3, ones 12      12    96           24.00    pass
+TG1 final       seed1, seed2, seed3, ones 12      12    96           24.00    pass
+LG1 synthesized seed1, seed2, seed3, ones 12      12    96           24.00    pass
+LG1 final       seed1, seed2, seed3, ones 12      12    96           24.00    pass
+=== =========== ========================= ======= ===== ============ ======== =====
+
+=== =========== ========================= ====== ====== ====== ======
+Run Netlist     Starts                    Lane 0 Lane 1 Lane 2 Lane 3
+=== =========== ========================= ====== ====== ====== ======
+RTL RTL         single                    34 / 0 26 / 0 26 / 0 26 / 0
+TG1 synthesized seed1, seed2, seed3, ones 34 / 0 26 / 0 26 / 0 26 / 0
+TG1 final       seed1, seed2, seed3, ones 34 / 0 26 / 0 26 / 0 26 / 0
+LG1 synthesized seed1, seed2, seed3, ones 34 / 0 26 / 0 26 / 0 26 / 0
+LG1 final       seed1, seed2, seed3, ones 34 / 0 26 / 0 26 / 0 26 / 0
+=== =========== ========================= ====== ====== ====== ======
+
+=== =========== ========================= ==== ===== ============ ============ ============ ============
+Run Netlist     Starts                    Lane Model 54 B         58 B         94 B         98 B
+=== =========== ========================= ==== ===== ============ ============ ============ ============
+RTL RTL         single                    0    12    5 / 12 / 12  6 / 12 / 12  8 / 12 / 12  5 / 12 / 12
+RTL RTL         single                    1    12    9 / 12 / 12  4 / 12 / 12  4 / 12 / 12  7 / 12 / 12
+RTL RTL         single                    2    12    7 / 12 / 12  4 / 12 / 12  8 / 12 / 12  5 / 12 / 12
+RTL RTL         single                    3    12    5 / 12 / 12  8 / 12 / 12  4 / 12 / 12  7 / 12 / 12
+TG1 synthesized seed1, seed2, seed3, ones 0    12    20 / 12 / 12 24 / 12 / 12 32 / 12 / 12 20 / 12 / 12
+TG1 synthesized seed1, seed2, seed3, ones 1    12    36 / 12 / 12 16 / 12 / 12 16 / 12 / 12 28 / 12 / 12
+TG1 synthesized seed1, seed2, seed3, ones 2    12    28 / 12 / 12 16 / 12 / 12 32 / 12 / 12 20 / 12 / 12
+TG1 synthesized seed1, seed2, seed3, ones 3    12    20 / 12 / 12 32 / 12 / 12 16 / 12 / 12 28 / 12 / 12
+TG1 final       seed1, seed2, seed3, ones 0    12    20 / 12 / 12 24 / 12 / 12 32 / 12 / 12 20 / 12 / 12
+TG1 final       seed1, seed2, seed3, ones 1    12    36 / 12 / 12 16 / 12 / 12 16 / 12 / 12 28 / 12 / 12
+TG1 final       seed1, seed2, seed3, ones 2    12    28 / 12 / 12 16 / 12 / 12 32 / 12 / 12 20 / 12 / 12
+TG1 final       seed1, seed2, seed3, ones 3    12    20 / 12 / 12 32 / 12 / 12 16 / 12 / 12 28 / 12 / 12
+LG1 synthesized seed1, seed2, seed3, ones 0    12    20 / 12 / 12 24 / 12 / 12 32 / 12 / 12 20 / 12 / 12
+LG1 synthesized seed1, seed2, seed3, ones 1    12    36 / 12 / 12 16 / 12 / 12 16 / 12 / 12 28 / 12 / 12
+LG1 synthesized seed1, seed2, seed3, ones 2    12    28 / 12 / 12 16 / 12 / 12 32 / 12 / 12 20 / 12 / 12
+LG1 synthesized seed1, seed2, seed3, ones 3    12    20 / 12 / 12 32 / 12 / 12 16 / 12 / 12 28 / 12 / 12
+LG1 final       seed1, seed2, seed3, ones 0    12    20 / 12 / 12 24 / 12 / 12 32 / 12 / 12 20 / 12 / 12
+LG1 final       seed1, seed2, seed3, ones 1    12    36 / 12 / 12 16 / 12 / 12 16 / 12 / 12 28 / 12 / 12
+LG1 final       seed1, seed2, seed3, ones 2    12    28 / 12 / 12 16 / 12 / 12 32 / 12 / 12 20 / 12 / 12
+LG1 final       seed1, seed2, seed3, ones 3    12    20 / 12 / 12 32 / 12 / 12 16 / 12 / 12 28 / 12 / 12
+=== =========== ========================= ==== ===== ============ ============ ============ ============
