@@ -642,3 +642,49 @@ the first top built on the views and GDS of a passing lane, closed the
 sign-off levels, flat setup and the balance of the lane clocks, with the lane
 tree set from the mean register arrival and the chains balanced flat at
 global routing.
+
+12. The 1.15 GHz grade
+======================
+
+The 1.15 GHz grade runs ``clk`` at 869 ps and drops into the floorplan of
+the 1.06 GHz engine: the outline, the pin edges and order, the routing
+layers (M1 to M7 for signals, M8 and M9 for supply at the top, M6 in the
+lane) and the supply pins are those of release 1.0. The APB clock, scan
+shift, the modes, the latency in cycles and the throughput are unchanged.
+Its views are built by ``make handoff GRADE=1150`` into
+``build/handoff_1150``, with the grade's constraints of each mode.
+
+The port budgets of mode ``func`` keep the 1.06 GHz grade's share of the
+period, as given in the following table. The other budgets of section 5.1
+are unchanged, and the resets and the crossings are bounded by 869 ps.
+
+=================== ===================================== ======== ========== ============
+Interface           Ports                                 Clock    External   Left inside
+=================== ===================================== ======== ========== ============
+Ingress, west       ``s_axis_*``                          ``clk``  392 ps     449 ps
+Egress, east        ``m{k}_axis_*``                       ``clk``  348 ps     493 ps
+Scan chains 0 to 8  ``scan_in[8:0]``, ``scan_out[8:0]``   ``clk``  392 ps     449 ps
+=================== ===================================== ======== ========== ============
+
+The grade's figures are given in the following table, beside those of the
+1.06 GHz grade (release 1.0).
+
+====================== ================================= ==================================
+Item                   1.06 GHz (L8, T8)                 1.15 GHz (LG1, TG1)
+====================== ================================= ==================================
+Setup slack, SS        +8.3 ps top, +24.8 ps lane        +10.4 ps top, +7.8 ps lane
+Hold slack, FF         +2.3 ps top, +0.69 ps lane        +2.6 ps top, +0.67 ps lane
+Flat timing            met (+10.4 ps, +0.03 ps)          not met: -0.4 ps at SS, +0.6 ps hold
+Top clock, SS          532.9 ps latency, 76.4 ps skew    527.6 ps latency, 41.6 ps skew
+Lane clock, SS         303.6 ps latency, 79.3 ps skew    272.8 ps latency, 66.7 ps skew
+Static drop, top       1.67% (estimate)                  1.80% (estimate)
+Power at the workload  113.0 mW, TT (estimate)           121.6 mW (estimate)
+SLVT share             0.1% lane, 0.3% top               0.5% lane, 0.7% top
+Sign-off verdict       SIGNOFF PASS at both levels       SIGNOFF OPEN at both levels
+====================== ================================= ==================================
+
+The grade is not signed off. The lane's run is open on the Liberty slew
+limit at four nets of 78 to 103 loads (up to 363 ps against 320 ps at SS),
+and the top's ``levels`` check is open with it. A chip that takes the grade
+before those close takes it at that risk, with the figures of the Furling-MRE
+Runs, section 3.

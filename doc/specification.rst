@@ -1066,3 +1066,103 @@ Level        Die (um)          Core (um)         Die area
 A later change of function is made as an ECO on the frozen database, with
 the RTL change kept as a patch, so that the frozen RTL and scripts still
 rebuild the signed-off design.
+
+15. Speed grade 1.15 GHz
+========================
+
+15.1 Grade
+----------
+
+The 1.15 GHz grade is the same engine, with the same RTL, function and
+latency in cycles, built to run ``clk`` at 869 ps. It drops into the chip's
+floorplan in place of the 1.06 GHz engine: the outlines, the pin edges and
+order, and the routing and supply layers of both levels are those of release
+1.0. The APB clock and scan shift stay at 10 ns. The grade is the flow
+variant ``g1150`` of both levels (``make GRADE=1150``), with the limits of
+its own specification in ``signoff/mre_1150.limits.toml`` and
+``signoff/mre_lane_1150.limits.toml``. The 1.06 GHz grade is built and
+signed off as before, from the same checkout.
+
+The grade's budgets are given in the following table. The block's port
+budgets keep their share of the period. The lane's are the project's own,
+at the shares that the 1.06 GHz grade used.
+
+=================== ============ ============ ===============================
+Budget              1.06 GHz     1.15 GHz     Basis
+=================== ============ ============ ===============================
+Period ``clk``      943 ps       869 ps       specification
+Ingress, west       425 ps       392 ps       specification
+Egress, east        377 ps       348 ps       specification
+Scan chains 0 to 8  425 ps       392 ps       as the ingress
+Lane, west edge     500 ps       461 ps       same share of the period
+Lane, east edge     397 ps       368 ps       the block's egress plus 20 ps
+Memory power        1.5, 2.5 mW  1.63, 2.72 mW scaled with the clock
+=================== ============ ============ ===============================
+
+15.2 Clock gates
+----------------
+
+In the grade, the clock gates of both levels come off the tree builder.
+Each gated net gets a tree of its own, and each gate is hung on the
+register tree by a clock buffer of its own (``clkbuf_gate_*``). In the lane
+every gate buffer sits on the root net of the register tree, and the free
+registers' tree moves behind a delay buffer beside the root
+(``clkbuf_regs_pad``). The lane's sample gate, whose tree is 30 ps shorter
+than the others, hangs behind that delay buffer. At the top each gate
+buffer sits on the register tree's net nearest to the gate whose arrival
+suits it. The sizes and threshold flavours of the delay buffer, the gate
+buffers and the gates are then chosen on a global route, so that every group
+of gated registers sits nearest the mean of the free registers, and judged
+on a fresh global route (Furling-MRE Design Review, item I8). Gates whose
+trees are short take a larger or faster gate cell (``ICGx2`` and ``ICGx3``
+at the top's replication-table gates). The 1.06 GHz grade keeps the tree
+builder's macro tree for the gates.
+
+15.3 Measured figures
+---------------------
+
+The grade's figures come from the lane run LG1 and the top run TG1 (built at
+commit 63db71b of the flow files, judged at 476b59b), as given in the
+following table beside release 1.0's. Figures that rest on the memories'
+typical-only views are estimates.
+
+============================== ====================== ======================
+Figure                         1.06 GHz (L8, T8)      1.15 GHz (LG1, TG1)
+============================== ====================== ======================
+Lane setup, SS                 +24.8 ps               +7.8 ps
+Lane hold, FF                  +0.69 ps               +0.67 ps
+Lane clock latency, skew, SS   303.6 ps, 79.3 ps      272.8 ps, 66.7 ps
+Lane port skew (limit)         45.2 ps (47.2 ps)      39.3 ps (43.5 ps)
+Lane slew over the limit       none                   118 pins, up to 363 ps
+Top setup, SS                  +8.3 ps                +10.4 ps
+Top hold, FF                   +2.3 ps                +2.6 ps
+Top register clock, SS         532.9 ps, 76.4 ps      527.6 ps, 41.6 ps
+Flat setup, SS; hold, FF       +10.4 ps; +0.03 ps     -0.4 ps; +0.6 ps
+Lane power at the workload     24.77 mW               26.71 mW
+Block power at the workload    113.0 mW               121.6 mW (estimate)
+Leakage, lane and top, TT      0.025, 0.027 mW            0.026, 0.028 mW
+SLVT share, lane and top       0.1%, 0.3%             0.5%, 0.7%
+First-copy latency, interval   12 cycles, 24.00       12 cycles, 24.00
+============================== ====================== ======================
+
+The grade is not signed off. The lane's run is open on the Liberty slew
+limit, and the top's ``levels`` check with it (section 15.4).
+
+15.4 Open items
+---------------
+
+The open items of the grade are given in the following table.
+
+============================= =============================================================== ======
+Item                          Figure and cause                                                Run
+============================= =============================================================== ======
+Lane slew                     118 pins at SS over 320 ps, up to 363 ps, the loads of four     LG1
+                              nets of 78 to 103 loads behind one buffer each, which the
+                              repair of the placed and globally routed lane left whole on
+                              their estimated slew. A slew margin in that repair closes it.
+Top ``levels``                open while the lane's run is open                               TG1
+Flat timing                   -0.4 ps at SS on ``m2_axis_tready`` into ``u_lane2``, through   TG1
+                              the top's LVT port buffer and the lane's egress-ready
+                              fan-out. An SLVT port buffer on the egress-ready inputs
+                              closes it.
+============================= =============================================================== ======

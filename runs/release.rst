@@ -96,3 +96,62 @@ The Liberty views come from the ``func`` constraints without
 the final layout. The memories have a typical view only, so every path
 through them, and the power and drop figures, are estimates. ASAP7 has one
 extraction rule set, so each level has one SPEF for every corner.
+
+3. Release 1.1
+==============
+
+Release 1.1 adds the 1.15 GHz grade (flow variant ``g1150``) beside the
+1.06 GHz grade of release 1.0. The release runs of the 1.06 GHz grade were
+made by one ``make signoff`` from the checkout at commit 870411d, on the
+build folder of release 1.0, whose stages its stage stamps found up to date
+(the top's final stage rebuilt once, identical netlist and parasitics, after
+the stage runner stopped hashing the thread count)::
+
+    make signoff SIGNOFF_ARGS=--release
+
+Both levels ended SIGNOFF PASS with the release bars, and every own script
+passed (flat timing met with setup +10.4 ps and hold +0.03 ps, the reset
+fan-out met, scan shift, clock reports, SLVT share, channels, floorplan,
+withdrawn macros, four-state reset and the bad inputs)::
+
+    SIGNOFF PASS mre_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mre: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The later commits up to the release commit change no input of the 1.06 GHz
+grade: they add the grade's rows to ``runs/signoff.csv``, a dependency of
+the continuous-integration target and documents.
+
+The 1.15 GHz grade was judged at commit 476b59b by ``make signoff GRADE=1150
+SIGNOFF_ARGS="--record -j 4"``, and its release runs from the same checkout::
+
+    signoff run signoff/mre_lane_1150.toml --release -j 2 --out build/signoff/mre_lane_1150_release
+    signoff run signoff/mre_1150.toml --release -j 3 --out build/signoff/mre_1150_release
+
+The grade is not released. Its verdicts are given in the following table.
+The top's release run was stopped during its DRC check once the lane's
+release run had failed, since the grade could not be released at this
+commit, so that the top's ``make signoff`` run could finish before the stop.
+It was not judged.
+
+====================================== ============================================= ============
+Check                                  Result                                        Run
+====================================== ============================================= ============
+``mre_lane_1150``, ``make signoff``    SIGNOFF OPEN, 27 passed, open: electrical     LG1
+``mre_1150``, ``make signoff``         SIGNOFF OPEN, 28 passed, open: levels         TG1
+``mre_lane_1150``, release             SIGNOFF FAIL, 28 passed, failed: electrical   LG1
+``mre_1150``, release                  stopped during DRC, not judged                TG1
+Flat timing                            not met, setup -0.4 ps SS, hold +0.6 ps FF    TG1 with LG1
+Reset fan-out (flat)                   met, setup +71.1 ps, hold +16.4 ps            TG1 with LG1
+Scan shift, lane and top               PASS, 8 and 10 chains                         LG1, TG1
+Four-state reset                       PASS                                          RTL
+Withdrawn macros                       PASS, four netlists clean                     LG1, TG1
+SLVT share                             PASS, 0.5% lane, 0.7% top                     LG1, TG1
+Channels between lanes                 PASS, 5.184 um                                TG1
+Floorplan and utilisation              PASS                                          LG1
+Hand-off                               manifest PASS, 20 views                       TG1
+====================================== ============================================= ============
+
+``make handoff GRADE=1150 HANDOFF_RUN=TG1`` built the grade's views from
+the checkout at 476b59b under ``build/handoff_1150``::
+
+    handoff_manifest: PASS: 20 views, 0 faults, build/handoff_1150/manifest.txt

@@ -15,6 +15,22 @@ mre,setup_slack_ns,0.00834
 mre,synth_cells,17166
 mre,timed_endpoints,24388
 mre,wire_length_um,317644
+mre_1150,bench_first_copy_latency,12
+mre_1150,bench_packet_interval,24
+mre_1150,cell_area_um2,3359.44
+mre_1150,core_area_um2,100951
+mre_1150,die_area_um2,102948
+mre_1150,excepted_endpoints,354
+mre_1150,exceptions,20
+mre_1150,hold_slack_ns,0.002616
+mre_1150,max_delays_ns,0.869
+mre_1150,outline_aspect,1.30013
+mre_1150,period_ns,0.869
+mre_1150,power_mw,121.551
+mre_1150,setup_slack_ns,0.010386
+mre_1150,synth_cells,17166
+mre_1150,timed_endpoints,24388
+mre_1150,wire_length_um,317141
 mre_lane,bench_first_copy_latency,12
 mre_lane,bench_packet_interval,24
 mre_lane,cell_area_um2,3594.23

@@ -5,7 +5,8 @@
 # Furling-MRE
 
 Furling-MRE is a segment-routing multicast replication engine for a
-provider-edge router ASIC, in ASAP7 at 1.06 GHz. Packets arrive on one 256-bit
+provider-edge router ASIC, in ASAP7, in two speed grades of the same RTL:
+1.06 GHz (release 1.0) and 1.15 GHz. Packets arrive on one 256-bit
 AXI4-Stream ingress port with a replication-segment index in the sideband.
 The index selects one of 512 replication-table entries, each listing up to
 eight branches. Four lane partitions build an Ethernet, IPv6 and
@@ -13,20 +14,31 @@ segment-routing header for each branch from their segment-list tables, splice
 it onto the payload and send the copy on their own 256-bit egress port. Tables
 and registers are reached over APB. The block is hardened as a top `mre` and
 four copies of one lane partition `mre_lane`, with 44 SRAM macros from the
-restricted memory set (no `fakeram_256x128`).
+restricted memory set (no `fakeram_256x128`). The 1.15 GHz grade keeps the
+outlines, pin edges and order and layers of release 1.0, so that it drops
+into the same floorplan.
 
-![Routed top level T8: four lanes east, top column and replication table west](runs/img/mre_t8_final.png)
+![Routed top level TG1 of the 1.15 GHz grade: four lanes east, top column and replication table west](runs/img/mre_tg1_final.png)
 
-The block is **signed off at both levels**. One `make signoff` on a clean
-build, at commit 0925b2d, ended SIGNOFF PASS at the lane (`mre_lane`, run
-L8, 29 checks passed) and at the top (`mre`, run T8, 30 checks passed, the
-four lanes judged on the same GDS), and every own script passed: flat timing
-of the routed hierarchy with the reset fan-out, scan shift, clock reports,
-four-state reset, floorplan, channels, SLVT share and withdrawn macros.
-Release 1.0 is commit 0925b2d: its release runs (`signoff run --release`) end SIGNOFF PASS at both levels (`mre_lane` 29 passed, `mre` 30 passed), recorded in `runs/release.rst` with the hand-off manifest. Section "Status" lists what is closed and what
-is open.
+The **1.06 GHz grade is signed off at both levels**. One `make signoff` on a
+clean build, at commit 0925b2d, ended SIGNOFF PASS at the lane (`mre_lane`,
+run L8, 29 checks passed) and at the top (`mre`, run T8, 30 checks passed,
+the four lanes judged on the same GDS), and every own script passed. Release
+1.0 is commit 0925b2d. At release 1.1 the same databases, rebuilt from the
+same inputs, passed again with the release bars (`runs/release.rst`).
+
+The **1.15 GHz grade is not signed off**. Its lane (run LG1) passes every
+check but one and ends SIGNOFF OPEN: 118 pins of four high-fanout nets see up
+to 363 ps of slew at SS against the Liberty limit of 320 ps. Its top (run
+TG1) passes every check of its own, setup at 869 ps included (+10.4 ps), and
+ends SIGNOFF OPEN because its `levels` check reads the lane's open run. Flat
+timing of the routed hierarchy misses by 0.4 ps on one egress-ready path, and
+every other own script passes. Section "Status" lists what is closed and
+what is open in each grade.
 
 ## Targets and measured results
+
+### 1.06 GHz grade (release 1.0)
 
 Figures name the run in `runs/runs.rst` and the commit of the flow files that
 made them. L8 and T8 are the two levels of one clean build (section 2.19 and
@@ -60,38 +72,82 @@ on their typical-only views and is an estimate.
 | Coverage | 90% of lines and branches | 100% and 100% at both levels (3 points excluded with reasons) | L8, T8 |
 | Mutants | 26 of 30, 14 of 20 | top 30 of 30 and 20 of 20; lane 29 of 30 and 19 of 20 | T8, L8 |
 
+### 1.15 GHz grade
+
+The grade's figures name run LG1 (lane) or TG1 (top) in section 3 of
+`runs/runs.rst`, both built at commit 63db71b of the flow files and judged
+at commit 476b59b, beside release 1.0's (L8, T8). Figures that depend on the
+SRAM macros are estimates.
+
+| Target | Specification | 1.06 GHz (L8, T8) | 1.15 GHz (LG1, TG1) |
+|---|---|---|---|
+| Period `clk` | 943 ps, 869 ps | 943 ps | 869 ps |
+| Lane setup and hold, SS and FF, both modes | no negative slack | setup +24.8 ps, hold +0.69 ps at FF | setup +7.8 ps, hold +0.67 ps at FF |
+| Lane electrical | Liberty and SDC limits | met | **open**: 118 pins at SS over the 320 ps slew limit, up to 363 ps, on four nets of 78 to 103 loads |
+| Lane clock | port registers within 5% of the period | latency 303.6 ps, skew 79.3 ps, port skew 45.2 ps (limit 47.2) | latency 272.8 ps, skew 66.7 ps, port skew 39.3 ps (limit 43.5), slew 43.3 ps |
+| Lane static IR drop | at most 1% | 0.61% | 0.77% (estimate) |
+| Lane power at the workload, TT | none set | 24.77 mW, leakage 0.025 mW | 26.71 mW, leakage 0.026 mW (estimate) |
+| Top setup and hold, SS and FF, both modes | no negative slack | setup +8.3 ps, hold +2.3 ps at FF | setup +10.4 ps, hold +2.6 ps at FF |
+| Top clock | slew at most 60 ps at TT | latency 532.9 ps, skew 76.4 ps | latency 527.6 ps, skew 41.6 ps, port skew 24.5 ps (limit 43.5), slew 24.6 ps |
+| Top static IR drop | at most 2% | VSS 1.67%, VDD 1.66% | 1.80% (estimate) |
+| Block power at the workload, TT | none set | 113.0 mW | 121.6 mW (estimate) |
+| Flat timing of the routed hierarchy | no negative slack | setup +10.4 ps SS, hold +0.03 ps FF | **open**: setup -0.4 ps at SS on one path (`m2_axis_tready` into `u_lane2`), hold +0.6 ps at FF |
+| Reset fan-out (flat) | no negative slack | setup +155.3 ps, hold +3.0 ps | setup +71.1 ps, hold +16.4 ps |
+| SLVT share, fill, decap and taps aside | at most 35% | 0.1% lane, 0.3% top | 0.5% lane (128 cells), 0.7% top (149 cells) |
+| Scan | every chain shifts | top 10 chains, lane 8 | top 10 chains (21,240 flops), lane 8 (4,173 flops), all PASS |
+| First-copy latency, packet interval | at most 15 cycles, 24 cycles | 12 cycles, 24.00 | 12 cycles, 24.00 (RTL and both final netlists) |
+| Outline, pins, layers | those of release 1.0 | as frozen | unchanged (same LEF outline and pins) |
+| Sign-off verdict | SIGNOFF PASS | PASS at both levels | lane OPEN (electrical), top OPEN (levels) |
+
 ## Status
 
 Closed:
 - Specification, interface specification, integration notes and design
-  review (`doc/`). RTL freeze at 76be4ee (specification, section 14).
+  review (`doc/`). RTL freeze at 76be4ee (specification, section 14); both
+  grades are built from it.
 - RTL of both levels at full size, the reference model, the top's
   self-checking testbench of 12 runs and the lane's own bench of 5 runs, with
   100% line and branch coverage.
-- Both levels to SIGNOFF PASS in one `make signoff` on a clean build (L8 and
-  T8, commit 0925b2d). The lane's hold at FF closed with the memory clock
-  leaf buffers in SLVT, and the lanes' clocks at the top with a tree step
-  that balances the lane's mean register arrival and a flat balance at
-  global routing (`runs/runs.rst`, sections 2.19 and 2.20).
-- Flat timing of the routed hierarchy meets setup and hold at SS and FF in
-  both modes, and the reset fan-out meets.
-- Hand-off views (`make handoff`, 20 views, manifest PASS for T8), and the
-  testbench record of latency and packet interval on the RTL and on both
-  final netlists (`runs/bench.rst`).
+- 1.06 GHz grade: both levels to SIGNOFF PASS (L8 and T8, release 1.0 at
+  0925b2d), and again with the release bars at release 1.1 from the same
+  inputs, with every own script passing (`runs/release.rst`). The stage
+  runner no longer hashes the top's thread count, and the grade's default
+  thread count is the one it was built at (8), so `make signoff` rebuilds
+  T8's routing exactly.
+- 1.15 GHz grade: flow variant `g1150` of both levels with its own
+  constraints, sign-off configurations and locked limits (`make GRADE=1150`).
+  Both levels routed at 869 ps with 0 router and 0 DRC violations and LVS
+  passing; setup and hold met at every corner in both modes at both levels;
+  the lane's clock within the port-skew bar (39.3 ps against 43.5 ps); the
+  clock gates hung on the register tree at both levels (design review I8);
+  hand-off views with a passing manifest (`make handoff GRADE=1150`, run
+  TG1); scan shift, SLVT share, channels, floorplan, withdrawn macros and
+  four-state reset passing on the grade.
 - Own scripts: scan shift simulation with chain lengths and balance, flat
   timing with the reset fan-out, clock reports, four-state reset simulation,
-  utilisation and floorplan, channels, SLVT share and withdrawn macros, each
-  seen to fail on its bad input.
+  utilisation and floorplan, channels, SLVT share (now over the placed
+  instances, fill, decap and taps aside) and withdrawn macros, each seen to
+  fail on its bad input.
 
 Open:
-- Lane mutants 5 and 97 survive: no behaviour that the interface
-  specification defines shows them (argued in `runs/runs.rst`). The bars of
-  26 of 30 and 14 of 20 are met.
-- Thin margins: flat hold at FF is +0.03 ps inside `u_lane3`, and the lane
-  alone has +0.69 ps at FF. Both meet, and a later change to either level
-  should be judged by flat timing first.
-- The stage runner hashes the flow's thread count for the top's final stage
-  (`sta -threads`), so a change of `TOP_CORES` reruns that stage.
+- 1.15 GHz lane slew (`signoff/pending`): the loads of four nets of 78 to
+  103 loads behind one buffer each see up to 363 ps at SS against 320 ps.
+  Three splits of the nets on the routed lane failed in the detailed router
+  (`runs/runs.rst`, section 3.4). The fix at the cause is a slew margin in
+  the repair of the placed and globally routed lane, which needs the lane
+  and then the top rebuilt.
+- 1.15 GHz top: `levels` is open while the lane's run is open.
+- 1.15 GHz flat timing (`signoff/pending`): -0.4 ps at SS on
+  `m2_axis_tready` into `u_lane2`. An SLVT port buffer on the four egress
+  ready inputs would close it.
+- The grade's lane release run (`--release`) therefore fails, the top's was
+  stopped unjudged during its DRC (`runs/release.rst`), and release 1.1
+  releases the 1.06 GHz grade alone.
+- Lane mutants 5 and 97 survive in both grades: no behaviour that the
+  interface specification defines shows them. The bars are met.
+- Thin hold margins: at 1.06 GHz flat hold at FF is +0.03 ps inside
+  `u_lane3`, at 1.15 GHz +0.6 ps, and each lane alone has about +0.7 ps at
+  FF.
 
 ## Use
 
