@@ -2,14 +2,10 @@
 # gate_post.tcl : clock gates onto the register tree
 # ============================================================================
 # Each clock gate held back by gate_pre.tcl gets a buffer of its own on the
-# register tree. With GATE_HOOK = root, every buffer hangs on the tree's
-# root net and the free registers' tree moves behind a pad buffer there,
-# for a tree that has no net early enough for the gated ones. With
-# GATE_HOOK = level, each buffer hangs on the tree net nearest to it whose
-# arrival suits its gate. The sizes and flavours of the pad, the buffers and
-# the gates are then chosen on a global route, so that every group of gated
-# registers sits nearest the free registers' mean, and GATE_NEXT_TCL
-# follows.
+# register tree: at the root net (GATE_HOOK = root, the free registers
+# behind a delay buffer) or at the tree net whose arrival suits the gate
+# (GATE_HOOK = level). Sizes and flavours are chosen on a global route.
+# GATE_NEXT_TCL follows.
 set block [ord::get_db_block]
 set_cmd_units -time ps
 
@@ -93,11 +89,11 @@ proc ::add_gate_buffer {block master gate source index} {
 set count 0
 if {$::env(GATE_HOOK) eq "root"} {
     # ------------------------------------------------------------------------
-    # Gate buffers on the root net, the free tree behind a pad
+    # Gate buffers on the root net, the free tree behind a delay buffer
     # ------------------------------------------------------------------------
     # The gate buffers share the wire from the clock pin and the root buffer
     # with the free registers. The gated trees are deeper, so the free
-    # tree's children move behind a pad buffer beside the root.
+    # tree's children move behind a delay buffer beside the root.
     set root {}
     foreach iterm [$port_net getITerms] {
         if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
@@ -110,18 +106,18 @@ if {$::env(GATE_HOOK) eq "root"} {
     set root_net [[$root findITerm Y] getNet]
     lassign [$root getLocation] rx ry
 
-    set pad [odb::dbInst_create $block $master clkbuf_regs_pad]
-    set pad_net [odb::dbNet_create $block clknet_regs_pad]
-    $pad_net setSigType CLOCK
+    set delay_buffer [odb::dbInst_create $block $master clkbuf_regs_delay]
+    set delay_net [odb::dbNet_create $block clknet_regs_delay]
+    $delay_net setSigType CLOCK
     foreach iterm [$root_net getITerms] {
         if {[$iterm isOutputSignal]} continue
         $iterm disconnect
-        $iterm connect $pad_net
+        $iterm connect $delay_net
     }
-    [$pad findITerm A] connect $root_net
-    [$pad findITerm Y] connect $pad_net
-    $pad setLocation $rx $ry
-    $pad setPlacementStatus PLACED
+    [$delay_buffer findITerm A] connect $root_net
+    [$delay_buffer findITerm Y] connect $delay_net
+    $delay_buffer setLocation $rx $ry
+    $delay_buffer setPlacementStatus PLACED
 
     dict for {name entry} $gated {
         lassign $entry pins subtree
@@ -129,10 +125,10 @@ if {$::env(GATE_HOOK) eq "root"} {
         dict set gated $name [list $pins $subtree $buffer]
         incr count
     }
-    puts [format "gate_post: %d gates and a pad for %d free registers on %s" $count [llength $free_pins] [$root_net getName]]
+    puts [format "gate_post: %d gates and a delay buffer for %d free registers on %s" $count [llength $free_pins] [$root_net getName]]
 
     # A gate whose tree is too shallow to meet the free registers even from
-    # the slowest buffer moves behind the pad
+    # the slowest buffer moves behind the delay buffer
     estimate_parasitics -placement
     set free_mean [::mean_of $free_pins]
     dict for {name entry} $gated {
@@ -140,8 +136,8 @@ if {$::env(GATE_HOOK) eq "root"} {
         if {[::mean_of $pins] > $free_mean - 15.0} continue
         set input [[$block findInst $buffer_name] findITerm A]
         $input disconnect
-        $input connect $pad_net
-        puts [format "gate_post: %s behind the pad, its tree %.1f ps" $name $subtree]
+        $input connect $delay_net
+        puts [format "gate_post: %s behind the delay buffer, its tree %.1f ps" $name $subtree]
     }
 } else {
     # ------------------------------------------------------------------------
@@ -277,7 +273,7 @@ dict for {name entry} $gated {
     lappend gated_pins {*}$pins
 }
 if {$::env(GATE_HOOK) eq "root"} {
-    ::sweep clkbuf_regs_pad $buffer_choices [dict create clkbuf_regs_pad $free_pins] [::mean_of $gated_pins]
+    ::sweep clkbuf_regs_delay $buffer_choices [dict create clkbuf_regs_delay $free_pins] [::mean_of $gated_pins]
 }
 ::sweep [dict keys $buffers] $buffer_choices $buffers [::mean_of $free_pins]
 set late [::report_groups "buffers chosen" $gated $free_pins]
@@ -297,7 +293,7 @@ if {[llength $late]} {
 }
 set chosen [concat [dict keys $buffers] [dict keys $gates]]
 if {$::env(GATE_HOOK) eq "root"} {
-    lappend chosen clkbuf_regs_pad
+    lappend chosen clkbuf_regs_delay
 }
 foreach cell $chosen {
     puts "gate_post: $cell [get_name [get_lib_cells -of_objects [get_cells $cell]]]"
