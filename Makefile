@@ -32,6 +32,8 @@ GRADE_NAME    :=
 GRADE_CORES   := 8
 GRADE_LANE_CTS :=
 GRADE_TOP_CTS  :=
+GRADE_TOP_FINAL :=
+GRADE_TOP_ECO   :=
 else ifeq ($(GRADE),1150)
 GRADE_VARIANT := g1150
 GRADE_NAME    := _1150
@@ -39,6 +41,18 @@ GRADE_CORES   := 12
 # Scripts that only the grade's stages read
 GRADE_LANE_CTS := flow/common/gate_pre.tcl flow/common/gate_post.tcl
 GRADE_TOP_CTS  := flow/common/gate_pre.tcl flow/common/gate_post.tcl
+# The top's port paths repaired in flat timing, one corner a session
+GRADE_TOP_FINAL := flow/mre/eco_flat.tcl
+GRADE_TOP_ECO    = for corner in slow fast; do \
+                       ECO_FLAT_CORNER=$$corner ECO_FLAT_RESULTS=$(TOP_RESULTS) \
+                       ECO_FLAT_CHOICES=$(TOP_RESULTS)/6_eco_flat_choices.tcl ECO_FLAT_MARGIN=$(ECO_FLAT_MARGIN) \
+                       ECO_FLAT_SDC=$(CURDIR)/$(TOP_SDC) \
+                       ECO_FLAT_LANE_NETLIST=$(LANE_RESULTS)/6_final.v ECO_FLAT_LANE_SPEF=$(LANE_RESULTS)/6_final.spef \
+                           sta -no_init -exit -threads $(TOP_CORES) flow/mre/eco_flat.tcl \
+                           > $(WORK)/logs/asap7/mre/$(TOP_VARIANT)/6_eco_flat_$$corner.log 2>&1 || exit 1; \
+                   done && 
+# Flat setup slack under which a port path is repaired, ps
+ECO_FLAT_MARGIN := 5
 else
 $(error GRADE is 1060 or 1150)
 endif
@@ -238,7 +252,7 @@ top-final: top-route lane-final
 	$(STAGE) $(TOP_STAMPS)/final.hash $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_ROUTE_SETTINGS) \
 	    $(call top_mk,final) flow/mre/final_pre.tcl flow/mre/balance.tcl flow/mre/balance_flat.tcl $(TOP_SDC) \
 	    flow/common/eco.tcl flow/mre/eco_ports.tcl flow/common/eco_apply.tcl \
-	    $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef -- \
+	    $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef $(GRADE_TOP_FINAL) -- \
 	    bash -c '$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc && \
 	             $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mre/balance.tcl RUN_LOG_NAME_STEM=6_balance && \
 	             BALANCE_TOP_NETLIST=$(TOP_RESULTS)/6_balance.v BALANCE_TOP_SPEF=$(TOP_RESULTS)/6_balance.spef \
@@ -247,7 +261,7 @@ top-final: top-route lane-final
 	                 sta -no_init -exit -threads $(TOP_CORES) flow/mre/balance_flat.tcl \
 	                 > $(WORK)/logs/asap7/mre/$(TOP_VARIANT)/6_balance_flat.log 2>&1 && \
 	             $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
-	             $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mre/eco_ports.tcl RUN_LOG_NAME_STEM=6_eco_ports && \
+	             $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mre/eco_ports.tcl RUN_LOG_NAME_STEM=6_eco_ports && $(GRADE_TOP_ECO)\
 	             $(TOP_ORFS) do-6_final.sdc do-6_report do-gds'
 
 # ============================================================================
