@@ -47,15 +47,15 @@ mre_lane,timed_endpoints,18952
 mre_lane,wire_length_um,273960
 mre_lane_1150,bench_first_copy_latency,12
 mre_lane_1150,bench_packet_interval,24
-mre_lane_1150,cell_area_um2,3588.6
+mre_lane_1150,cell_area_um2,3638.37
 mre_lane_1150,core_area_um2,17197.4
 mre_lane_1150,die_area_um2,18289.2
 mre_lane_1150,excepted_endpoints,0
 mre_lane_1150,exceptions,4
-mre_lane_1150,hold_slack_ns,0.000667
+mre_lane_1150,hold_slack_ns,0.002042
 mre_lane_1150,period_ns,0.869
-mre_lane_1150,power_mw,26.7143
-mre_lane_1150,setup_slack_ns,0.007847
+mre_lane_1150,power_mw,26.7357
+mre_lane_1150,setup_slack_ns,0.010038
 mre_lane_1150,synth_cells,21393
 mre_lane_1150,timed_endpoints,18992
-mre_lane_1150,wire_length_um,273147
+mre_lane_1150,wire_length_um,272414
