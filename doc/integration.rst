@@ -683,8 +683,8 @@ SLVT share             0.1% lane, 0.3% top               0.5% lane, 0.7% top
 Sign-off verdict       SIGNOFF PASS at both levels       SIGNOFF OPEN at both levels
 ====================== ================================= ==================================
 
-The grade is not signed off. The lane's run is open on the Liberty slew
-limit at four nets of 78 to 103 loads (up to 363 ps against 320 ps at SS),
-and the top's ``levels`` check is open with it. A chip that takes the grade
+The grade is not signed off. Its lane (LG2) passes the release run at
+commit 1460c0e; its top (TG2 on LG2) misses hold at SS by 1.3 ps on two
+scan-in links of the ingress data registers, and has no full sign-off run. A chip that takes the grade
 before those close takes it at that risk, with the figures of the Furling-MRE
 Runs, section 3.

@@ -1145,8 +1145,12 @@ SLVT share, lane and top       0.1%, 0.3%             0.5%, 0.7%
 First-copy latency, interval   12 cycles, 24.00       12 cycles, 24.00
 ============================== ====================== ======================
 
-The grade is not signed off. The lane's run is open on the Liberty slew
-limit, and the top's ``levels`` check with it (section 15.4).
+The grade is not signed off. LG1's lane run was open on the Liberty slew
+limit. Its successor LG2 (the repair held to 60% of the slew limit) passes
+the lane's release run at commit 1460c0e (setup +10.0 ps, hold +2.0 ps).
+The top on LG2 (TG2) meets setup (+13.2 ps) and hold at FF (+0.5 ps) and
+misses hold at SS by 1.3 ps on two scan-in links (section 15.4; Furling-MRE
+Runs, sections 3.7 to 3.10).
 
 15.4 Open items
 ---------------
@@ -1160,7 +1164,10 @@ Lane slew                     118 pins at SS over 320 ps, up to 363 ps, the load
                               nets of 78 to 103 loads behind one buffer each, which the
                               repair of the placed and globally routed lane left whole on
                               their estimated slew. A slew margin in that repair closes it.
-Top ``levels``                open while the lane's run is open                               TG1
+Top hold at SS                -1.3 ps on two scan inputs of ``u_ingress/beat_data`` from      TG2
+                              ``u_rep_table/g_macro[3].raw_word[10]``, a bare wire between
+                              registers clocked 90 ps apart under different gates. LG1's
+                              slew and TG1's flat miss are closed by LG2 and TG2.
 Flat timing                   -0.4 ps at SS on ``m2_axis_tready`` into ``u_lane2``, through   TG1
                               the top's LVT port buffer and the lane's egress-ready
                               fan-out. An SLVT port buffer on the egress-ready inputs

@@ -155,3 +155,25 @@ Hand-off                               manifest PASS, 20 views                  
 the checkout at 476b59b under ``build/handoff_1150``::
 
     handoff_manifest: PASS: 20 views, 0 faults, build/handoff_1150/manifest.txt
+
+4. Release runs after release 1.1's record
+==========================================
+
+The 1.06 GHz grade's ``make GRADE=1060 signoff SIGNOFF_ARGS=--release``
+ended SIGNOFF PASS at both levels at commit be2ac0b (29 and 30 checks
+passed), with every own script passing. That build folder was lost with
+the machine; no later commit changes an input of the grade.
+
+The 1.15 GHz grade's lane (run LG2) was rebuilt from an empty build folder
+at commit 1460c0e, and its release run from that checkout::
+
+    signoff run signoff/mre_lane_1150.toml --release -j 3 --out build/signoff/mre_lane_1150_release
+
+ended::
+
+    SIGNOFF PASS mre_lane_1150: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The grade's top has no release run: TG2 misses hold at SS by 1.3 ps
+(``runs/runs.rst``, section 3.8), and its rebuild TG3 stopped in its final
+stage (section 3.10). The 1.15 GHz grade is therefore not released, and
+the two grades have not passed at one commit.

@@ -79,10 +79,14 @@ proc ::setup_of {port} { return [::port_slack $port max] }
 # tree's cells and clock gates come after the launching register in it.
 proc ::data_cells {path_end with_launch} {
     set pins [lreverse [[$path_end path] pins]]
+    # The launching register is the first whose clock pin and output follow
+    # each other; a path from an input port has none and starts at 0
     set start 0
-    for {set index 0} {$index < [llength $pins]} {incr index} {
+    for {set index 0} {$index < [llength $pins] - 1} {incr index} {
         set cell [get_cells -quiet -of_objects [lindex $pins $index]]
-        if {[llength $cell] && [regexp {^(SDF|DFF|DHL|DLL|fake)} [get_property $cell ref_name]]} {
+        set next [get_cells -quiet -of_objects [lindex $pins [expr {$index + 1}]]]
+        if {[llength $cell] && [llength $next] && [get_full_name $cell] eq [get_full_name $next] &&
+            [regexp {^(SDF|DFF|DHL|DLL|fake)} [get_property $cell ref_name]]} {
             set start $index
             break
         }
@@ -188,8 +192,15 @@ if {$corner eq "slow"} {
         }
         return $worst
     }
+    # An endpoint is a pin or an output port
+    proc ::endpoint_object {endpoint} {
+        set object [get_pins -quiet $endpoint]
+        if {![llength $object]} { set object [get_ports -quiet $endpoint] }
+        if {![llength $object]} { error "eco_flat: endpoint $endpoint is neither a pin nor a port" }
+        return $object
+    }
     proc ::endpoint_hold {endpoint} {
-        set path_end [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay min -group_path_count 1] 0]
+        set path_end [lindex [find_timing_paths -to [::endpoint_object $endpoint] -path_delay min -group_path_count 1] 0]
         return [expr {$path_end eq "" ? 1e9 : [get_property $path_end slack]}]
     }
     set endpoints {}
@@ -199,7 +210,10 @@ if {$corner eq "slow"} {
     }
     set held {}
     foreach endpoint $endpoints {
-        set path_end [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay min -group_path_count 1] 0]
+        set path_end [lindex [find_timing_paths -to [::endpoint_object $endpoint] -path_delay min -group_path_count 1] 0]
+        if {$path_end eq ""} {
+            error "eco_flat: no hold path to $endpoint, which failed hold"
+        }
         set before [get_property $path_end slack]
         # The launching register and the top's cells up to the endpoint's own
         set cells [::data_cells $path_end 1]

@@ -27,14 +27,16 @@ the four lanes judged on the same GDS), and every own script passed. Release
 1.0 is commit 0925b2d. At release 1.1 the same databases, rebuilt from the
 same inputs, passed again with the release bars (`runs/release.rst`).
 
-The **1.15 GHz grade is not signed off**. Its lane (run LG1) passes every
-check but one and ends SIGNOFF OPEN: 118 pins of four high-fanout nets see up
-to 363 ps of slew at SS against the Liberty limit of 320 ps. Its top (run
-TG1) passes every check of its own, setup at 869 ps included (+10.4 ps), and
-ends SIGNOFF OPEN because its `levels` check reads the lane's open run. Flat
-timing of the routed hierarchy misses by 0.4 ps on one egress-ready path, and
-every other own script passes. Section "Status" lists what is closed and
-what is open in each grade.
+The **1.15 GHz grade is signed off at the lane and not at the top**. Its
+lane (run LG2, repaired to 60% of the slew limit) ended SIGNOFF PASS with
+the release bars from a clean build at commit 1460c0e (29 checks passed,
+setup +10.0 ps, hold +2.0 ps). Its top (run TG2, on LG2) meets setup
+(+13.2 ps) and hold at FF (+0.5 ps) and misses hold at SS by 1.3 ps on two
+scan-in links of the ingress data registers, in the top alone and in flat
+timing; its full sign-off run was not made. A repair of those links is in
+the top's final stage and has not yet run on a routed top (TG3 stopped in
+it, `runs/runs.rst`, section 3.10). Section "Status" lists what is closed
+and what is open in each grade.
 
 ## Targets and measured results
 
@@ -76,28 +78,30 @@ on their typical-only views and is an estimate.
 
 The grade's figures name run LG1 (lane) or TG1 (top) in section 3 of
 `runs/runs.rst`, both built at commit 63db71b of the flow files and judged
-at commit 476b59b, beside release 1.0's (L8, T8). Figures that depend on the
+at commit 476b59b, beside release 1.0's (L8, T8), where a cell names LG2
+(flow d9a813e, release run at 1460c0e) or TG2 (flow f212183, sign-off
+timing checks only). Figures that depend on the
 SRAM macros are estimates.
 
 | Target | Specification | 1.06 GHz (L8, T8) | 1.15 GHz (LG1, TG1) |
 |---|---|---|---|
 | Period `clk` | 943 ps, 869 ps | 943 ps | 869 ps |
-| Lane setup and hold, SS and FF, both modes | no negative slack | setup +24.8 ps, hold +0.69 ps at FF | setup +7.8 ps, hold +0.67 ps at FF |
-| Lane electrical | Liberty and SDC limits | met | **open**: 118 pins at SS over the 320 ps slew limit, up to 363 ps, on four nets of 78 to 103 loads |
+| Lane setup and hold, SS and FF, both modes | no negative slack | setup +24.8 ps, hold +0.69 ps at FF | LG2: setup +10.0 ps, hold +2.0 ps at FF, +9.4 ps at SS (LG1: +7.8, +0.67) |
+| Lane electrical | Liberty and SDC limits | met | LG1: 118 pins over the 320 ps slew limit; LG2: met (1460c0e, release run) |
 | Lane clock | port registers within 5% of the period | latency 303.6 ps, skew 79.3 ps, port skew 45.2 ps (limit 47.2) | latency 272.8 ps, skew 66.7 ps, port skew 39.3 ps (limit 43.5), slew 43.3 ps |
 | Lane static IR drop | at most 1% | 0.61% | 0.77% (estimate) |
 | Lane power at the workload, TT | none set | 24.77 mW, leakage 0.025 mW | 26.71 mW, leakage 0.026 mW (estimate) |
-| Top setup and hold, SS and FF, both modes | no negative slack | setup +8.3 ps, hold +2.3 ps at FF | setup +10.4 ps, hold +2.6 ps at FF |
+| Top setup and hold, SS and FF, both modes | no negative slack | setup +8.3 ps, hold +2.3 ps at FF | TG2: setup +13.2 ps, hold +0.5 ps at FF, **hold -1.3 ps at SS** (TG1: +10.4, +2.6) |
 | Top clock | slew at most 60 ps at TT | latency 532.9 ps, skew 76.4 ps | latency 527.6 ps, skew 41.6 ps, port skew 24.5 ps (limit 43.5), slew 24.6 ps |
 | Top static IR drop | at most 2% | VSS 1.67%, VDD 1.66% | 1.80% (estimate) |
 | Block power at the workload, TT | none set | 113.0 mW | 121.6 mW (estimate) |
-| Flat timing of the routed hierarchy | no negative slack | setup +10.4 ps SS, hold +0.03 ps FF | **open**: setup -0.4 ps at SS on one path (`m2_axis_tready` into `u_lane2`), hold +0.6 ps at FF |
-| Reset fan-out (flat) | no negative slack | setup +155.3 ps, hold +3.0 ps | setup +71.1 ps, hold +16.4 ps |
+| Flat timing of the routed hierarchy | no negative slack | setup +10.4 ps SS, hold +0.03 ps FF | **open** (TG2 with LG2): setup +0.7 ps at SS, hold -1.3 ps at SS, +0.5 ps at FF |
+| Reset fan-out (flat) | no negative slack | setup +155.3 ps, hold +3.0 ps | TG2: setup +155.5 ps, hold +15.9 ps |
 | SLVT share, fill, decap and taps aside | at most 35% | 0.1% lane, 0.3% top | 0.5% lane (128 cells), 0.7% top (149 cells) |
 | Scan | every chain shifts | top 10 chains, lane 8 | top 10 chains (21,240 flops), lane 8 (4,173 flops), all PASS |
 | First-copy latency, packet interval | at most 15 cycles, 24 cycles | 12 cycles, 24.00 | 12 cycles, 24.00 (RTL and both final netlists) |
 | Outline, pins, layers | those of release 1.0 | as frozen | unchanged (same LEF outline and pins) |
-| Sign-off verdict | SIGNOFF PASS | PASS at both levels | lane OPEN (electrical), top OPEN (levels) |
+| Sign-off verdict | SIGNOFF PASS | PASS at both levels | lane PASS with release bars (LG2, 1460c0e); top not judged (TG2 misses hold at SS) |
 
 ## Status
 
@@ -130,19 +134,21 @@ Closed:
   fail on its bad input.
 
 Open:
-- 1.15 GHz lane slew (`signoff/pending`): the loads of four nets of 78 to
-  103 loads behind one buffer each see up to 363 ps at SS against 320 ps.
-  Three splits of the nets on the routed lane failed in the detailed router
-  (`runs/runs.rst`, section 3.4). The fix at the cause is a slew margin in
-  the repair of the placed and globally routed lane, which needs the lane
-  and then the top rebuilt.
-- 1.15 GHz top: `levels` is open while the lane's run is open.
-- 1.15 GHz flat timing (`signoff/pending`): -0.4 ps at SS on
-  `m2_axis_tready` into `u_lane2`. An SLVT port buffer on the four egress
-  ready inputs would close it.
-- The grade's lane release run (`--release`) therefore fails, the top's was
-  stopped unjudged during its DRC (`runs/release.rst`), and release 1.1
-  releases the 1.06 GHz grade alone.
+- 1.15 GHz top hold at SS (`signoff/pending`): -1.3 ps on two scan inputs
+  of `u_ingress/beat_data` from `u_rep_table/g_macro[3].raw_word[10]`, a
+  bare wire between registers clocked at 486 ps and 576 ps under different
+  clock gates (TG2). The final stage's repair kept no slower flavour there,
+  at its 10 ps setup margin. The flat repair session now also slows the
+  launching register at a 5 ps flat margin; that step has run on the lane's
+  netlist alone, not yet on a routed top. The top's full sign-off run was
+  not made.
+- 1.15 GHz flat timing (`signoff/pending`): the same hold miss, -1.3 ps at
+  SS; setup +0.7 ps at SS, hold +0.5 ps at FF (TG2 with LG2).
+- The top's rebuild (TG3) did not reproduce TG2's flat figures before the
+  port repair (-8.5 ps against -6.1 ps), so TG2 is not a clean-build
+  result.
+- Release 1.1 releases the 1.06 GHz grade; of the 1.15 GHz grade only the
+  lane has passed its release run (`runs/release.rst`).
 - Lane mutants 5 and 97 survive in both grades: no behaviour that the
   interface specification defines shows them. The bars are met.
 - Thin hold margins: at 1.06 GHz flat hold at FF is +0.03 ps inside
