@@ -1087,17 +1087,17 @@ The grade's budgets are given in the following table. The block's port
 budgets keep their share of the period. The lane's are the project's own,
 at the shares that the 1.06 GHz grade used.
 
-=================== ============ ============ ===============================
-Budget              1.06 GHz     1.15 GHz     Basis
-=================== ============ ============ ===============================
-Period ``clk``      943 ps       869 ps       specification
-Ingress, west       425 ps       392 ps       specification
-Egress, east        377 ps       348 ps       specification
-Scan chains 0 to 8  425 ps       392 ps       as the ingress
-Lane, west edge     500 ps       461 ps       same share of the period
-Lane, east edge     397 ps       368 ps       the block's egress plus 20 ps
-Memory power        1.5, 2.5 mW  1.63, 2.72 mW scaled with the clock
-=================== ============ ============ ===============================
+================== =========== ============= =============================
+Budget             1.06 GHz    1.15 GHz      Basis
+================== =========== ============= =============================
+Period ``clk``     943 ps      869 ps        specification
+Ingress, west      425 ps      392 ps        specification
+Egress, east       377 ps      348 ps        specification
+Scan chains 0 to 8 425 ps      392 ps        as the ingress
+Lane, west edge    500 ps      461 ps        same share of the period
+Lane, east edge    397 ps      368 ps        the block's egress plus 20 ps
+Memory power       1.5, 2.5 mW 1.63, 2.72 mW scaled with the clock
+================== =========== ============= =============================
 
 15.2 Clock gates
 ----------------
