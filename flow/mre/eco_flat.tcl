@@ -106,6 +106,10 @@ proc ::data_cells {path_end with_launch} {
 }
 
 proc ::hold_of {port}  { return [::port_slack $port min] }
+# An instance by its exact name: get_cells reads a name as a pattern, and
+# the brackets of a generated block's or a bus register's name (such as
+# u_rep_table/g_macro[3].raw_word[10]) then match other cells as well
+proc ::instance {name} { return [sta::get_instance_error instance $name] }
 
 # ============================================================================
 # At SS: the choices
@@ -141,7 +145,7 @@ if {$corner eq "slow"} {
         set hold [::hold_of $port]
         set changed {}
         foreach cell_name $cells {
-            set cell   [get_cells $cell_name]
+            set cell   [::instance $cell_name]
             set master [get_property $cell ref_name]
             set other  [::faster_flavour $cell]
             if {$other eq ""} continue
@@ -220,7 +224,7 @@ if {$corner eq "slow"} {
         set changed 0
         foreach cell_name $cells {
             if {[::endpoint_hold $endpoint] >= 0} break
-            set cell   [get_cells $cell_name]
+            set cell   [::instance $cell_name]
             set master [get_property $cell ref_name]
             set other  [::slower_flavour $cell]
             if {$other eq ""} continue
@@ -265,7 +269,7 @@ foreach entry $chosen {
     set before [::hold_of $port]
     set undo   {}
     foreach swap $changed {
-        lappend undo [list replace_cell [lindex $swap 1] [get_property [get_cells [lindex $swap 1]] ref_name]]
+        lappend undo [list replace_cell [lindex $swap 1] [get_property [::instance [lindex $swap 1]] ref_name]]
         eval $swap
     }
     set after [::hold_of $port]
@@ -283,7 +287,7 @@ if {[llength $held]} {
     set before [worst_slack -min]
     set undo   {}
     foreach swap $held {
-        lappend undo [list replace_cell [lindex $swap 1] [get_property [get_cells [lindex $swap 1]] ref_name]]
+        lappend undo [list replace_cell [lindex $swap 1] [get_property [::instance [lindex $swap 1]] ref_name]]
         eval $swap
     }
     set after [worst_slack -min]
