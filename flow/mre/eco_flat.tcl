@@ -73,6 +73,12 @@ proc ::port_slack {port delay} {
     return [expr {$path_end eq "" ? 1e9 : [get_property $path_end slack]}]
 }
 proc ::setup_of {port} { return [::port_slack $port max] }
+# The instance of a path's pin, none for a port of the design: get_cells
+# -of_objects on the clock port gives every cell on the port's net
+proc ::pin_cell {pin} {
+    if {[string first / [get_full_name $pin]] < 0} { return {} }
+    return [get_cells -quiet -of_objects $pin]
+}
 # The top's own cells on a path's data part, from the launching register
 # (kept when with_launch is 1) to the cell before the endpoint. A path's
 # pins run from the endpoint back to the clock's source, so the clock
@@ -83,8 +89,8 @@ proc ::data_cells {path_end with_launch} {
     # each other; a path from an input port has none and starts at 0
     set start 0
     for {set index 0} {$index < [llength $pins] - 1} {incr index} {
-        set cell [get_cells -quiet -of_objects [lindex $pins $index]]
-        set next [get_cells -quiet -of_objects [lindex $pins [expr {$index + 1}]]]
+        set cell [::pin_cell [lindex $pins $index]]
+        set next [::pin_cell [lindex $pins [expr {$index + 1}]]]
         if {[llength $cell] && [llength $next] && [get_full_name $cell] eq [get_full_name $next] &&
             [regexp {^(SDF|DFF|DHL|DLL|fake)} [get_property $cell ref_name]]} {
             set start $index
@@ -93,7 +99,7 @@ proc ::data_cells {path_end with_launch} {
     }
     set cells {}
     foreach pin [lrange $pins $start end] {
-        set cell [get_cells -quiet -of_objects $pin]
+        set cell [::pin_cell $pin]
         if {![llength $cell]} continue
         set cell_name [get_full_name $cell]
         if {[string match u_lane* $cell_name] || $cell_name in $cells} continue
