@@ -670,21 +670,26 @@ The grade's figures are given in the following table, beside those of the
 1.06 GHz grade (release 1.0).
 
 ====================== ================================= ==================================
-Item                   1.06 GHz (L8, T8)                 1.15 GHz (LG1, TG1)
+Item                   1.06 GHz (L8, T8)                 1.15 GHz (LG2, TG4)
 ====================== ================================= ==================================
-Setup slack, SS        +8.3 ps top, +24.8 ps lane        +10.4 ps top, +7.8 ps lane
-Hold slack, FF         +2.3 ps top, +0.69 ps lane        +2.6 ps top, +0.67 ps lane
-Flat timing            met (+10.4 ps, +0.03 ps)          not met: -0.4 ps at SS, +0.6 ps hold
-Top clock, SS          532.9 ps latency, 76.4 ps skew    527.6 ps latency, 41.6 ps skew
-Lane clock, SS         303.6 ps latency, 79.3 ps skew    272.8 ps latency, 66.7 ps skew
+Setup slack, SS        +8.3 ps top, +24.8 ps lane        +12.5 ps top, +10.0 ps lane
+Hold slack, FF         +2.3 ps top, +0.69 ps lane        +1.0 ps top, +2.0 ps lane
+Hold slack, SS         +18.3 ps top, +7.2 ps lane        +0.5 ps top, +9.4 ps lane
+Flat timing            met (+10.4 ps, +0.03 ps)          met (+0.9 ps setup, +0.5 ps hold)
+Top clock, SS          532.9 ps latency, 76.4 ps skew    530.0 ps latency, 50.6 ps skew
+Lane clock, SS         303.6 ps latency, 79.3 ps skew    274.4 ps latency, 66.0 ps skew
 Static drop, top       1.67% (estimate)                  1.80% (estimate)
-Power at the workload  113.0 mW, TT (estimate)           121.6 mW (estimate)
-SLVT share             0.1% lane, 0.3% top               0.5% lane, 0.7% top
-Sign-off verdict       SIGNOFF PASS at both levels       SIGNOFF OPEN at both levels
+Power at the workload  113.0 mW, TT (estimate)           not recorded
+SLVT share             0.1% lane, 0.3% top               0.4% lane, 0.7% top
+Sign-off verdict       SIGNOFF PASS at both levels       lane PASS; top not judged to an end
 ====================== ================================= ==================================
 
-The grade is not signed off. Its lane (LG2) passes the release run at
-commit 1460c0e; its top (TG2 on LG2) misses hold at SS by 1.3 ps on two
-scan-in links of the ingress data registers, and has no full sign-off run. A chip that takes the grade
-before those close takes it at that risk, with the figures of the Furling-MRE
-Runs, section 3.
+The grade's lane is signed off with the release bars; its top passed the
+first 25 checks of its release run and was stopped in DRC (Furling-MRE
+Release, section 5). Its routed lane fills 52.74% of the lane's core, over
+the partition's 52%; the outline and pins are release 1.0's all the same. Its hold margins are thin: +0.5 ps at SS on a scan
+input of the ingress data registers, fed over a bare wire from a
+replication-table register clocked 91 ps earlier under another gate, and
++1.0 ps at FF, in the top alone and in flat timing (Furling-MRE Runs,
+section 3.11). A chip that changes the routing near the top's west column
+re-times those links.

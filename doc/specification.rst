@@ -1121,55 +1121,58 @@ builder's macro tree for the gates.
 15.3 Measured figures
 ---------------------
 
-The grade's figures come from the lane run LG1 and the top run TG1 (built at
-commit 63db71b of the flow files, judged at 476b59b), as given in the
-following table beside release 1.0's. Figures that rest on the memories'
-typical-only views are estimates.
+The grade's figures come from the lane run LG2 and the top run TG4 on it,
+both rebuilt from an empty build folder (LG2 with the flow files of commit
+1460c0e, TG4 routed with those of b2b28c5 and finished at ad5c71a), as
+given in the following table beside release 1.0's. Figures that rest on the
+memories' typical-only views are estimates.
 
 ============================== ====================== ======================
-Figure                         1.06 GHz (L8, T8)      1.15 GHz (LG1, TG1)
+Figure                         1.06 GHz (L8, T8)      1.15 GHz (LG2, TG4)
 ============================== ====================== ======================
-Lane setup, SS                 +24.8 ps               +7.8 ps
-Lane hold, FF                  +0.69 ps               +0.67 ps
-Lane clock latency, skew, SS   303.6 ps, 79.3 ps      272.8 ps, 66.7 ps
-Lane port skew (limit)         45.2 ps (47.2 ps)      39.3 ps (43.5 ps)
-Lane slew over the limit       none                   118 pins, up to 363 ps
-Top setup, SS                  +8.3 ps                +10.4 ps
-Top hold, FF                   +2.3 ps                +2.6 ps
-Top register clock, SS         532.9 ps, 76.4 ps      527.6 ps, 41.6 ps
-Flat setup, SS; hold, FF       +10.4 ps; +0.03 ps     -0.4 ps; +0.6 ps
-Lane power at the workload     24.77 mW               26.71 mW
-Block power at the workload    113.0 mW               121.6 mW (estimate)
-Leakage, lane and top, TT      0.025, 0.027 mW            0.026, 0.028 mW
-SLVT share, lane and top       0.1%, 0.3%             0.5%, 0.7%
+Lane setup, SS                 +24.8 ps               +10.0 ps
+Lane hold, FF                  +0.69 ps               +2.0 ps
+Lane clock latency, skew, SS   303.6 ps, 79.3 ps      274.4 ps, 66.0 ps
+Lane port skew (limit)         45.2 ps (47.2 ps)      36.5 ps (43.5 ps)
+Lane slew over the limit       none                   none
+Lane utilisation               52.42%                 52.74%
+Top setup, SS                  +8.3 ps                +12.5 ps
+Top hold, FF; SS               +2.3 ps; +18.3 ps      +1.0 ps; +0.5 ps
+Top register clock, SS         532.9 ps, 76.4 ps      530.0 ps, 50.6 ps
+Flat setup, SS; hold, FF       +10.4 ps; +0.03 ps     +0.9 ps; +1.0 ps
+Flat hold, SS                  +5.8 ps                +0.5 ps
+Lane power at the workload     24.77 mW               26.74 mW (estimate)
+Block power at the workload    113.0 mW               not recorded
+SLVT share, lane and top       0.1%, 0.3%             0.4%, 0.7%
 First-copy latency, interval   12 cycles, 24.00       12 cycles, 24.00
 ============================== ====================== ======================
 
-The grade is not signed off. LG1's lane run was open on the Liberty slew
-limit. Its successor LG2 (the repair held to 60% of the slew limit) passes
-the lane's release run at commit 1460c0e (setup +10.0 ps, hold +2.0 ps).
-The top on LG2 (TG2) meets setup (+13.2 ps) and hold at FF (+0.5 ps) and
-misses hold at SS by 1.3 ps on two scan-in links (section 15.4; Furling-MRE
-Runs, sections 3.7 to 3.10).
+The lane LG2 ends SIGNOFF PASS with the release bars. The top TG4 passes
+the first 25 checks of its release run, timing among them, and its DRC,
+mutants, levels and goals were not judged to an end. Flat timing of the
+routed hierarchy meets every mode and corner. The lane's utilisation
+misses its target (section 15.4) (Furling-MRE Runs, sections 3.7 to 3.11; Furling-MRE Release,
+section 5).
 
 15.4 Open items
 ---------------
 
-The open items of the grade are given in the following table.
+The top's DRC, mutants, levels and goals are not judged. One own check
+fails, the lane's utilisation, and the margins below are given for a chip
+that takes the grade.
 
 ============================= =============================================================== ======
 Item                          Figure and cause                                                Run
 ============================= =============================================================== ======
-Lane slew                     118 pins at SS over 320 ps, up to 363 ps, the loads of four     LG1
-                              nets of 78 to 103 loads behind one buffer each, which the
-                              repair of the placed and globally routed lane left whole on
-                              their estimated slew. A slew margin in that repair closes it.
-Top hold at SS                -1.3 ps on two scan inputs of ``u_ingress/beat_data`` from      TG2
-                              ``u_rep_table/g_macro[3].raw_word[10]``, a bare wire between
-                              registers clocked 90 ps apart under different gates. LG1's
-                              slew and TG1's flat miss are closed by LG2 and TG2.
-Flat timing                   -0.4 ps at SS on ``m2_axis_tready`` into ``u_lane2``, through   TG1
-                              the top's LVT port buffer and the lane's egress-ready
-                              fan-out. An SLVT port buffer on the egress-ready inputs
-                              closes it.
+Lane utilisation              52.74% of the lane's core against 52% (the floorplan check      LG2
+                              holds 51.5 to 52.5%). The repair to 60% of the slew limit
+                              added 0.29 points over LG1. Area recovered off the
+                              critical paths in the lane's repair closes it.
+Hold margin at SS             +0.5 ps on a scan input of ``u_ingress/beat_data`` from         TG4
+                              ``u_rep_table/g_macro[3].raw_word[15]``, a bare wire between
+                              registers clocked 91 ps apart under different gates. The
+                              final stage slowed three such links' launching registers.
+Hold margin at FF             +1.0 ps at the top and flat                                     TG4
+Top rebuild                   TG4 does not reproduce TG3, routed with the same flow files;    TG4
+                              the cause is not known
 ============================= =============================================================== ======

@@ -177,3 +177,90 @@ The grade's top has no release run: TG2 misses hold at SS by 1.3 ps
 (``runs/runs.rst``, section 3.8), and its rebuild TG3 stopped in its final
 stage (section 3.10). The 1.15 GHz grade is therefore not released, and
 the two grades have not passed at one commit.
+
+5. Release runs of both grades from one rebuild
+===============================================
+
+The machine was replaced with an empty build folder, and both grades were
+rebuilt from it to their final databases (``runs/runs.rst``, section 3.11):
+the 1.15 GHz grade on 12 threads (LG2, TG4) and the 1.06 GHz grade on 8
+(L8 and T8 rebuilt). The lanes' release runs were made from the checkout at
+commit b2b28c5, once each lane was final::
+
+    signoff run signoff/mre_lane_1150.toml --release -j 3 --out build/signoff/mre_lane_1150_release
+    signoff run signoff/mre_lane.toml --release -j 3 --out build/signoff/mre_lane_release
+
+Both ended SIGNOFF PASS::
+
+    SIGNOFF PASS mre_lane_1150: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mre_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The tops' release runs were started from the checkout at commit bb9657a,
+after the 1.15 GHz top's final stage (at ad5c71a) and the emptied pending
+list::
+
+    signoff run signoff/mre_1150.toml --release -j 4 --out build/signoff/mre_1150_release
+    signoff run signoff/mre.toml --release -j 4 --out build/signoff/mre_release
+
+Each passed its first 25 checks (lock, placement, size, structure, design,
+equiv, crossings, parasitics, electrical, slack, corners, routing, grid,
+lvs, power, bench, exceptions, clocks, constrained, sdc, macros, coverage,
+ir, rtl, gatesim). Both were then stopped in their DRC check, which at
+four windows at a time would have ended about an hour later than this
+record could wait. Neither gave a verdict. The 1.15 GHz top's remaining
+checks were run on the same databases with more cores::
+
+    signoff run signoff/mre_1150.toml --only drc,mutants,levels,goals -j 14 --out build/signoff/mre_1150_rest
+
+That run had not ended when this record was written, so the 1.15 GHz
+top's DRC, mutants, levels and goals have no result here, and neither top
+has a release verdict from this rebuild.
+
+An earlier release run of the 1.15 GHz top at ad5c71a failed its slack
+check on the stale pending row alone (``nothing fails under the pending row
+mre_1150:slack:hold/*: remove the row``), every check before it passing,
+and was stopped so that the row could go. The commits from b2b28c5 to
+bb9657a change the 1.15 GHz top's flat repair script, documents and the
+pending list, whose rows named only the 1.15 GHz top and flat timing; no
+input that decides a lane's run changed.
+
+The own checks ran by their make targets on each grade's final databases
+(``make GRADE=1150 check-reset-x check-withdrawn-final check-slvt
+check-channels check-floorplan-final check-scan-lane check-scan-top
+flat-timing clock-report-lane clock-report-top check-cases-final``, and the
+same with ``GRADE=1060``). ``make signoff``, which runs the same steps in
+one call, was not itself run. The verdicts are given in the following
+table.
+
+====================================== ============================================= ==========
+Check                                  Result                                        Run
+====================================== ============================================= ==========
+``mre_lane_1150``, release             SIGNOFF PASS, 29 passed                       LG2
+``mre_1150``, release                  25 checks passed, stopped in DRC, no verdict  TG4
+``mre_1150``, remaining checks         not ended when this record was written        TG4
+``mre_lane``, release                  SIGNOFF PASS, 29 passed                       L8 rebuilt
+``mre``, release                       25 checks passed, stopped in DRC, no verdict  T8 rebuilt
+Flat timing, 1.15 GHz                  met, setup +0.9 ps SS, hold +0.5 ps SS        TG4 with LG2
+Flat timing, 1.06 GHz                  met, setup +10.4 ps SS, hold +0.0 ps FF       T8 with L8
+Reset fan-out, 1.15 GHz; 1.06 GHz      met, +156.2 / +15.9 ps; +158.7 / +3.0 ps      both
+Scan shift, lane and top               PASS in both grades, 8 and 10 chains          both
+Clock reports, lane and top            written, SS and FF, database and flat         both
+Four-state reset                       PASS, 16 outputs                              RTL
+Withdrawn macros                       PASS, four netlists clean, both grades        both
+SLVT share, 1.15 GHz; 1.06 GHz         PASS, 0.4% lane, 0.7% top; 0.1%, 0.5%         both
+Channels between lanes                 PASS, 5.184 um, both grades                   both
+Floorplan and utilisation, 1.15 GHz    **FAIL**, lane 52.74% against 51.5 to 52.5%   LG2
+Floorplan and utilisation, 1.06 GHz    PASS, lane 52.4%                              L8 rebuilt
+Bad inputs of the own checks           every check failed on its bad input, both     both
+Hand-off, 1.15 GHz                     manifest PASS, 20 views                       TG4
+====================================== ============================================= ==========
+
+The 1.06 GHz rebuild's top counts 113 SLVT cells of 22,571 (0.5%), where
+T8's record gives 0.3%; the difference was not traced. Its reset fan-out
+setup (+158.7 ps) also differs from T8's record (+155.3 ps), while flat
+setup and hold equal T8's.
+
+``make handoff GRADE=1150 HANDOFF_RUN=TG4`` built the 1.15 GHz grade's
+views from the checkout at bb9657a under ``build/handoff_1150``::
+
+    handoff_manifest: PASS: 20 views, 0 faults, build/handoff_1150/manifest.txt

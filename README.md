@@ -18,8 +18,6 @@ restricted memory set (no `fakeram_256x128`). The 1.15 GHz grade keeps the
 outlines, pin edges and order and layers of release 1.0, so that it drops
 into the same floorplan.
 
-![Routed top level TG1 of the 1.15 GHz grade: four lanes east, top column and replication table west](runs/img/mre_tg1_final.png)
-
 The **1.06 GHz grade is signed off at both levels**. One `make signoff` on a
 clean build, at commit 0925b2d, ended SIGNOFF PASS at the lane (`mre_lane`,
 run L8, 29 checks passed) and at the top (`mre`, run T8, 30 checks passed,
@@ -27,16 +25,22 @@ the four lanes judged on the same GDS), and every own script passed. Release
 1.0 is commit 0925b2d. At release 1.1 the same databases, rebuilt from the
 same inputs, passed again with the release bars (`runs/release.rst`).
 
-The **1.15 GHz grade is signed off at the lane and not at the top**. Its
-lane (run LG2, repaired to 60% of the slew limit) ended SIGNOFF PASS with
-the release bars from a clean build at commit 1460c0e (29 checks passed,
-setup +10.0 ps, hold +2.0 ps). Its top (run TG2, on LG2) meets setup
-(+13.2 ps) and hold at FF (+0.5 ps) and misses hold at SS by 1.3 ps on two
-scan-in links of the ingress data registers, in the top alone and in flat
-timing; its full sign-off run was not made. A repair of those links is in
-the top's final stage and has not yet run on a routed top (TG3 stopped in
-it, `runs/runs.rst`, section 3.10). Section "Status" lists what is closed
-and what is open in each grade.
+The **1.15 GHz grade is signed off at the lane; its top has no verdict
+yet**. Rebuilt from an empty build folder, its lane (run LG2) ended
+SIGNOFF PASS with the release bars (29 checks passed, from the checkout at
+commit b2b28c5). Its top (run TG4, on LG2) passed the first 25 checks of
+its release run at bb9657a, timing, LVS, electrical, IR drop and
+gate-level simulation among them, and was stopped in DRC for time; DRC,
+mutants, levels and goals were not judged to an end. Flat timing of the routed hierarchy met
+(setup +0.9 ps at SS, hold +0.5 ps at SS and +1.0 ps at FF), and every own
+script passed but one: the routed lane fills 52.74% of its core, over the
+partition utilisation of 52% (the floorplan check holds 51.5 to 52.5%),
+which stays open in `signoff/pending`. At the same commits the 1.06 GHz grade was rebuilt and
+its lane passed its release run again; its top's release run was stopped
+in DRC likewise (`runs/release.rst`, section 5). Section
+"Status" lists what is closed and what is open in each grade.
+
+![Routed top level TG4 of the 1.15 GHz grade: four lanes east, top column and replication table west](runs/img/mre_tg4_final.png)
 
 ## Targets and measured results
 
@@ -76,32 +80,33 @@ on their typical-only views and is an estimate.
 
 ### 1.15 GHz grade
 
-The grade's figures name run LG1 (lane) or TG1 (top) in section 3 of
-`runs/runs.rst`, both built at commit 63db71b of the flow files and judged
-at commit 476b59b, beside release 1.0's (L8, T8), where a cell names LG2
-(flow d9a813e, release run at 1460c0e) or TG2 (flow f212183, sign-off
-timing checks only). Figures that depend on the
-SRAM macros are estimates.
+The grade's figures name run LG2 (lane) or TG4 (top, on LG2) in section 3
+of `runs/runs.rst`, both rebuilt from an empty build folder: LG2 with the
+flow files of commit 1460c0e (unchanged since) and judged from the checkout
+at b2b28c5, TG4 routed with the flow files of b2b28c5, its final stage at
+ad5c71a, judged at bb9657a. Release 1.0's figures (L8, T8) stand beside
+them. Figures that depend on the SRAM macros are estimates.
 
-| Target | Specification | 1.06 GHz (L8, T8) | 1.15 GHz (LG1, TG1) |
+| Target | Specification | 1.06 GHz (L8, T8) | 1.15 GHz (LG2, TG4) |
 |---|---|---|---|
 | Period `clk` | 943 ps, 869 ps | 943 ps | 869 ps |
-| Lane setup and hold, SS and FF, both modes | no negative slack | setup +24.8 ps, hold +0.69 ps at FF | LG2: setup +10.0 ps, hold +2.0 ps at FF, +9.4 ps at SS (LG1: +7.8, +0.67) |
-| Lane electrical | Liberty and SDC limits | met | LG1: 118 pins over the 320 ps slew limit; LG2: met (1460c0e, release run) |
-| Lane clock | port registers within 5% of the period | latency 303.6 ps, skew 79.3 ps, port skew 45.2 ps (limit 47.2) | latency 272.8 ps, skew 66.7 ps, port skew 39.3 ps (limit 43.5), slew 43.3 ps |
-| Lane static IR drop | at most 1% | 0.61% | 0.77% (estimate) |
-| Lane power at the workload, TT | none set | 24.77 mW, leakage 0.025 mW | 26.71 mW, leakage 0.026 mW (estimate) |
-| Top setup and hold, SS and FF, both modes | no negative slack | setup +8.3 ps, hold +2.3 ps at FF | TG2: setup +13.2 ps, hold +0.5 ps at FF, **hold -1.3 ps at SS** (TG1: +10.4, +2.6) |
-| Top clock | slew at most 60 ps at TT | latency 532.9 ps, skew 76.4 ps | latency 527.6 ps, skew 41.6 ps, port skew 24.5 ps (limit 43.5), slew 24.6 ps |
-| Top static IR drop | at most 2% | VSS 1.67%, VDD 1.66% | 1.80% (estimate) |
-| Block power at the workload, TT | none set | 113.0 mW | 121.6 mW (estimate) |
-| Flat timing of the routed hierarchy | no negative slack | setup +10.4 ps SS, hold +0.03 ps FF | **open** (TG2 with LG2): setup +0.7 ps at SS, hold -1.3 ps at SS, +0.5 ps at FF |
-| Reset fan-out (flat) | no negative slack | setup +155.3 ps, hold +3.0 ps | TG2: setup +155.5 ps, hold +15.9 ps |
-| SLVT share, fill, decap and taps aside | at most 35% | 0.1% lane, 0.3% top | 0.5% lane (128 cells), 0.7% top (149 cells) |
+| Lane setup and hold, SS and FF, both modes | no negative slack | setup +24.8 ps, hold +0.69 ps at FF | setup +10.0 ps at SS, hold +2.0 ps at FF, +9.4 ps at SS |
+| Lane electrical | Liberty and SDC limits | met | met (repair to 60% of the slew limit) |
+| Lane clock | port registers within 5% of the period | latency 303.6 ps, skew 79.3 ps, port skew 45.2 ps (limit 47.2) | latency 274.4 ps, skew 66.0 ps, port skew 36.5 ps (limit 43.5), slew 56.2 ps |
+| Lane static IR drop | at most 1% | 0.61% | 0.67% (estimate) |
+| Lane power at the workload, TT | none set | 24.77 mW, leakage 0.025 mW | 26.74 mW, leakage 0.027 mW (estimate) |
+| Top setup and hold, SS and FF, both modes | no negative slack | setup +8.3 ps, hold +2.3 ps at FF | setup +12.5 ps at SS, hold +1.0 ps at FF, +0.5 ps at SS |
+| Top clock | slew at most 60 ps at TT | latency 532.9 ps, skew 76.4 ps | registers at 530.0 ps mean, skew 50.6 ps at SS (own clock report); slew not recorded |
+| Top static IR drop | at most 2% | VSS 1.67%, VDD 1.66% | VSS 1.80%, VDD 1.79% (estimate) |
+| Block power at the workload, TT | none set | 113.0 mW | not recorded: the release run was stopped before its report |
+| Flat timing of the routed hierarchy | no negative slack | setup +10.4 ps SS, hold +0.03 ps FF | setup +0.9 ps at SS, hold +0.5 ps at SS, +1.0 ps at FF |
+| Reset fan-out (flat) | no negative slack | setup +155.3 ps, hold +3.0 ps | setup +156.2 ps, hold +15.9 ps |
+| SLVT share, fill, decap and taps aside | at most 35% | 0.1% lane, 0.3% top | 0.4% lane (110 cells), 0.7% top (159 cells) |
 | Scan | every chain shifts | top 10 chains, lane 8 | top 10 chains (21,240 flops), lane 8 (4,173 flops), all PASS |
-| First-copy latency, packet interval | at most 15 cycles, 24 cycles | 12 cycles, 24.00 | 12 cycles, 24.00 (RTL and both final netlists) |
+| First-copy latency, packet interval | at most 15 cycles, 24 cycles | 12 cycles, 24.00 | 12 cycles, 24.00 (bench record on the RTL and on LG1 and TG1's netlists; the same tests pass on LG2's and TG4's final netlists in the release runs' gate-level simulation) |
 | Outline, pins, layers | those of release 1.0 | as frozen | unchanged (same LEF outline and pins) |
-| Sign-off verdict | SIGNOFF PASS | PASS at both levels | lane PASS with release bars (LG2, 1460c0e); top not judged (TG2 misses hold at SS) |
+| Lane utilisation | 52% | 52.42% | **52.74%** (own check fails: holds 51.5 to 52.5%) |
+| Sign-off verdict | SIGNOFF PASS | PASS at both levels | lane PASS with the release bars (LG2); top: 25 checks passed, stopped in DRC, no verdict (TG4) |
 
 ## Status
 
@@ -120,13 +125,16 @@ Closed:
   T8's routing exactly.
 - 1.15 GHz grade: flow variant `g1150` of both levels with its own
   constraints, sign-off configurations and locked limits (`make GRADE=1150`).
-  Both levels routed at 869 ps with 0 router and 0 DRC violations and LVS
-  passing; setup and hold met at every corner in both modes at both levels;
-  the lane's clock within the port-skew bar (39.3 ps against 43.5 ps); the
-  clock gates hung on the register tree at both levels (design review I8);
-  hand-off views with a passing manifest (`make handoff GRADE=1150`, run
-  TG1); scan shift, SLVT share, channels, floorplan, withdrawn macros and
-  four-state reset passing on the grade.
+  Lane LG2, rebuilt from an empty build folder, ends SIGNOFF PASS with the
+  release bars (29 checks passed); top TG4 on it passes timing at every
+  corner and mode in the top alone, with flat timing,
+  the reset fan-out, scan shift, clock reports, SLVT share, channels,
+  withdrawn macros and four-state reset passing, and hand-off
+  views with a passing manifest (`make handoff GRADE=1150 HANDOFF_RUN=TG4`,
+  commit bb9657a). The top's hold at SS, which TG2 missed by 1.3 ps on
+  scan-in links between clock-gate groups, is closed by the final stage's
+  flat repair, which slows the launching register of such a link one
+  flavour (`runs/runs.rst`, sections 3.9 and 3.11).
 - Own scripts: scan shift simulation with chain lengths and balance, flat
   timing with the reset fan-out, clock reports, four-state reset simulation,
   utilisation and floorplan, channels, SLVT share (now over the placed
@@ -134,26 +142,38 @@ Closed:
   fail on its bad input.
 
 Open:
-- 1.15 GHz top hold at SS (`signoff/pending`): -1.3 ps on two scan inputs
-  of `u_ingress/beat_data` from `u_rep_table/g_macro[3].raw_word[10]`, a
-  bare wire between registers clocked at 486 ps and 576 ps under different
-  clock gates (TG2). The final stage's repair kept no slower flavour there,
-  at its 10 ps setup margin. The flat repair session now also slows the
-  launching register at a 5 ps flat margin; that step has run on the lane's
-  netlist alone, not yet on a routed top. The top's full sign-off run was
-  not made.
-- 1.15 GHz flat timing (`signoff/pending`): the same hold miss, -1.3 ps at
-  SS; setup +0.7 ps at SS, hold +0.5 ps at FF (TG2 with LG2).
-- The top's rebuild (TG3) did not reproduce TG2's flat figures before the
-  port repair (-8.5 ps against -6.1 ps), so TG2 is not a clean-build
-  result.
-- Release 1.1 releases the 1.06 GHz grade; of the 1.15 GHz grade only the
-  lane has passed its release run (`runs/release.rst`).
+- 1.15 GHz top verdict: TG4's release run passed its first 25 checks and
+  was stopped in DRC, which at four windows at a time needed about another
+  hour; a run of the remaining checks on 14 cores had not ended at this
+  record. DRC, mutants, levels and goals of TG4 are therefore not judged,
+  and the 1.06 GHz rebuild's top is in the same state (its 1.0 and 1.1
+  release runs passed on identical inputs).
+- 1.15 GHz lane utilisation (`signoff/pending`, own check
+  `check-floorplan-final`): LG2 fills 52.74% of the lane's core against
+  the partition utilisation of 52% (the check holds 51.5 to 52.5%). LG1
+  filled 52.45%; the repair to 60% of the slew limit added the rest.
+  Recovering area off the critical paths in the lane's repair, then
+  rebuilding both levels, closes it; not done.
+- The release runs of the two grades were made from two checkouts: the
+  lanes' from b2b28c5 and the tops' from bb9657a. The commits between
+  change the top's flat repair script, documents and the pending list,
+  whose rows named only the 1.15 GHz top and flat timing, so no input that
+  decides a lane's run (`runs/release.rst`, section 5).
+  `make signoff` itself was not run end to end at this commit; its steps
+  were run one by one (the command at each level, then every own check).
+- TG4 does not reproduce TG3, routed with the same flow files (final
+  stage before repair -69.5 ps and -2.9 ps against -59.1 ps and -2.1 ps,
+  with `scan_en` free); the cause is not known. The lanes rebuild
+  identically.
+- Thin hold margins at 1.15 GHz: +0.5 ps at SS on a scan-in link of the
+  ingress data registers and +1.0 ps at FF, in the top alone and flat. At
+  1.06 GHz flat hold at FF is +0.03 ps inside `u_lane3`.
 - Lane mutants 5 and 97 survive in both grades: no behaviour that the
   interface specification defines shows them. The bars are met.
-- Thin hold margins: at 1.06 GHz flat hold at FF is +0.03 ps inside
-  `u_lane3`, at 1.15 GHz +0.6 ps, and each lane alone has about +0.7 ps at
-  FF.
+- The bench's own record (latency on every lane and header length, packet
+  interval) was made on LG1's and TG1's final netlists, not on LG2's and
+  TG4's; on those, the release runs' gate-level simulation passes the same
+  tests.
 
 ## Use
 
