@@ -1148,8 +1148,9 @@ First-copy latency, interval   12 cycles, 24.00       12 cycles, 24.00
 ============================== ====================== ======================
 
 The lane LG2 ends SIGNOFF PASS with the release bars. The top TG4 passes
-the first 25 checks of its release run, timing among them, and its DRC,
-mutants, levels and goals were not judged to an end. Flat timing of the
+the first 25 checks of its release run, timing among them, and DRC,
+mutants and levels in a run of the rest; goals was not judged and no
+single run gives it a verdict. Flat timing of the
 routed hierarchy meets every mode and corner. The lane's utilisation
 misses its target (section 15.4) (Furling-MRE Runs, sections 3.7 to 3.11; Furling-MRE Release,
 section 5).
@@ -1157,7 +1158,7 @@ section 5).
 15.4 Open items
 ---------------
 
-The top's DRC, mutants, levels and goals are not judged. One own check
+The top's goals check and a single-run verdict are owed. One own check
 fails, the lane's utilisation, and the margins below are given for a chip
 that takes the grade.
 

@@ -212,9 +212,12 @@ checks were run on the same databases with more cores::
 
     signoff run signoff/mre_1150.toml --only drc,mutants,levels,goals -j 14 --out build/signoff/mre_1150_rest
 
-That run had not ended when this record was written, so the 1.15 GHz
-top's DRC, mutants, levels and goals have no result here, and neither top
-has a release verdict from this rebuild.
+It passed drc (3 of 3 items; 215 of the die's 1,073 windows, as in every
+run), mutants (2 of 2) and levels (1 of 1). Its goals check ended in
+error, since an ``--only`` run measures none of the figures that goals
+reads (latency, packet interval, die area and aspect); goals is therefore
+not judged. No single run gives the 1.15 GHz top a verdict, and the
+1.06 GHz rebuild's top has no DRC result.
 
 An earlier release run of the 1.15 GHz top at ad5c71a failed its slack
 check on the stale pending row alone (``nothing fails under the pending row
@@ -237,7 +240,7 @@ Check                                  Result                                   
 ====================================== ============================================= ==========
 ``mre_lane_1150``, release             SIGNOFF PASS, 29 passed                       LG2
 ``mre_1150``, release                  25 checks passed, stopped in DRC, no verdict  TG4
-``mre_1150``, remaining checks         not ended when this record was written        TG4
+``mre_1150``, remaining checks         drc, mutants, levels PASS; goals not judged   TG4
 ``mre_lane``, release                  SIGNOFF PASS, 29 passed                       L8 rebuilt
 ``mre``, release                       25 checks passed, stopped in DRC, no verdict  T8 rebuilt
 Flat timing, 1.15 GHz                  met, setup +0.9 ps SS, hold +0.5 ps SS        TG4 with LG2

@@ -30,8 +30,10 @@ yet**. Rebuilt from an empty build folder, its lane (run LG2) ended
 SIGNOFF PASS with the release bars (29 checks passed, from the checkout at
 commit b2b28c5). Its top (run TG4, on LG2) passed the first 25 checks of
 its release run at bb9657a, timing, LVS, electrical, IR drop and
-gate-level simulation among them, and was stopped in DRC for time; DRC,
-mutants, levels and goals were not judged to an end. Flat timing of the routed hierarchy met
+gate-level simulation among them, and was stopped in DRC for time; a run
+of the rest on the same databases passed DRC, mutants and levels, and
+could not judge goals, whose figures come from the other checks. No single
+run gives the top a verdict. Flat timing of the routed hierarchy met
 (setup +0.9 ps at SS, hold +0.5 ps at SS and +1.0 ps at FF), and every own
 script passed but one: the routed lane fills 52.74% of its core, over the
 partition utilisation of 52% (the floorplan check holds 51.5 to 52.5%),
@@ -144,10 +146,10 @@ Closed:
 Open:
 - 1.15 GHz top verdict: TG4's release run passed its first 25 checks and
   was stopped in DRC, which at four windows at a time needed about another
-  hour; a run of the remaining checks on 14 cores had not ended at this
-  record. DRC, mutants, levels and goals of TG4 are therefore not judged,
-  and the 1.06 GHz rebuild's top is in the same state (its 1.0 and 1.1
-  release runs passed on identical inputs).
+  hour; a run of the remaining checks on 14 cores passed DRC, mutants and
+  levels, and goals could not be judged in it. A full release run to its
+  end is still owed. The 1.06 GHz rebuild's top has no DRC result (its 1.0
+  and 1.1 release runs passed on identical inputs).
 - 1.15 GHz lane utilisation (`signoff/pending`, own check
   `check-floorplan-final`): LG2 fills 52.74% of the lane's core against
   the partition utilisation of 52% (the check holds 51.5 to 52.5%). LG1
