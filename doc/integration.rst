@@ -58,8 +58,10 @@ Interface Specification, section 8.
 Input         Effect alone
 ============= ================================================================
 ``rst_n``     Core reset of any width, also shorter than a ``clk`` period.
-              Clears every pipeline, queue, credit, counter, staging register,
-              source register and CTRL, in the top and in all four lanes. The
+              Clears every pipeline, queue, credit, staging register and
+              source register, and every other register of the Interface
+              Specification, section 7.2, but ID, in the top and in all four
+              lanes. TA_RDATA and TA_RSTAT then read 0. The
               top stays in reset for at least 16 ``clk`` cycles after
               ``rst_n`` rises. A copy in progress is cut off without
               ``tlast``. The tables and the APB side are kept.
@@ -75,8 +77,9 @@ The ports behave as follows around a reset.
 
 - ``s_axis_tready`` falls as soon as ``rst_n`` falls, without a clock edge,
   and stays low until CTRL.enable has been set after the reset.
-- Every ``m{k}_axis_tvalid`` is low from the sixth rising ``clk`` edge after
-  ``rst_n`` falls until a packet has been admitted after the reset.
+- Every ``m{k}_axis_tvalid`` falls at the sixth rising edge of ``clk`` after
+  ``rst_n`` falls, so a slice samples it low from the seventh, until a packet
+  has been admitted after the reset.
 - After a core reset the first APB access ends with ``pslverr`` high and has
   no effect. Power-up counts as a core reset. An access started during a core
   reset waits with ``pready`` low.

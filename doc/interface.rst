@@ -101,7 +101,7 @@ The ingress compares ``s_axis_tlast`` with the stated length. Every error below
 increments the LEN_ERR counter once.
 
 - Length 0 or above 4,096: no entry is looked up, and no space or queue slot is
-  reserved. ``s_axis_tready`` is raised and every beat up to and including the
+  reserved or waited for. ``s_axis_tready`` is raised and every beat up to and including the
   one with ``s_axis_tlast`` is accepted and discarded.
 - ``s_axis_tlast`` before the stated beat count (short packet): the packet is
   processed with its stated length, and the missing beats are written to the
@@ -251,6 +251,8 @@ Parity   Syndrome Outcome
 0        not 0    Uncorrectable
 ======== ======== ============================================================
 
+A corrected word is not written back.
+
 SEC-DED protection of memory words is used as in LEON-1 Processor, First
 Evaluation Results, sections 3.3 and 4, which protect 32-bit words with a
 7-bit code. This engine applies the same kind of code to 57-bit words.
@@ -330,7 +332,7 @@ Address Name         Type Content
 0x010   TA_ADDR      RW   Bits 8:0 index, 11:9 word, 13:12 lane, 17:16 table
 0x014   TA_WDATA0    RW   Write data bits 31:0
 0x018   TA_WDATA1    RW   Write data bits 63:32
-0x01C   TA_CMD       WO   Bits 1:0 operation
+0x01C   TA_CMD       WO   Bits 1:0 operation, reads 0
 0x020   TA_RDATA0    RO   Read data bits 31:0
 0x024   TA_RDATA1    RO   Read data bits 63:32
 0x028   TA_RSTAT     RO   Bit 0 corrected, bit 1 uncorrectable
@@ -370,7 +372,7 @@ and the segment-list table and the source registers in every lane. Staging
 registers are kept after a commit, so entries that differ in one word
 need one stage and one commit. A core reset clears them, so a commit without
 staging writes valid codewords of all-zero data. TA_RDATA and TA_RSTAT change
-only on a read. A read of source word 0 returns 0 in bits 63:48, a read of
+only on a read or a core reset. A read of source word 0 returns 0 in bits 63:48, a read of
 word 3 returns 0 in bits 63:16, and TA_RSTAT is 0 after a source read. A raw write is a diagnostic access for planting
 errors and changes one word only.
 
@@ -414,9 +416,10 @@ table.
 =================== =========================================================
 Reset               Effect
 =================== =========================================================
-rst_n (core)        Clears every pipeline, queue, credit, counter, staging
-                    register, source register and CTRL. A copy in progress is
-                    cut off without ``tlast``. Tables are kept.
+rst_n (core)        Clears every pipeline, queue, credit, staging register and
+                    source register, and every other register of section 7.2
+                    but ID. A copy in progress is cut off without ``tlast``.
+                    Tables are kept.
 presetn (APB)       Returns the APB side to idle and abandons an access in
                     progress. Traffic and configuration are not disturbed.
 =================== =========================================================
@@ -431,9 +434,10 @@ The ports behave as follows around a reset.
 - ``s_axis_tready`` falls as soon as ``rst_n`` falls, without waiting for a
   clock edge, and stays low until CTRL.enable has been set after the reset. No
   beat is accepted while the reset is pending.
-- Every ``m{k}_axis_tvalid`` is low from the sixth rising edge of ``clk`` after
-  ``rst_n`` falls until a packet has been admitted after the reset. Beats
-  offered before that edge belong to copies that the reset cuts off.
+- Every ``m{k}_axis_tvalid`` falls at the sixth rising edge of ``clk`` after
+  ``rst_n`` falls, so a slice samples it low from the seventh, until a packet
+  has been admitted after the reset. Beats that a slice samples up to the
+  sixth edge belong to copies that the reset cuts off.
 - ``pready`` falls as soon as ``presetn`` falls and stays low until the APB
   side has left its reset, about four ``pclk`` cycles after ``presetn`` rises.
   An access started in that time waits for it.
@@ -474,7 +478,9 @@ Port           Dir   Width Function
 ============== ===== ===== ===================================================
 clk            in    1     Core clock
 rst_n          in    1     Synchronous core reset, active low, from a top
-                           register
+                           register; registers and outputs cleared at the
+                           second rising edge after the first that samples it
+                           low
 bc_valid       in    1     Payload beat write
 bc_addr        in    8     Beat position: bits 6:0 buffer address, bit 7 lap
 bc_data        in    256   Payload beat
@@ -521,4 +527,5 @@ A lane retires a packet once, after its request with ``cq_last`` has been
 processed and its payload will no longer be read. ``rl_beats`` is then the
 packet's beat count ``ceil(cq_len / 32)``. The top adds it to that lane's free
 space. The top sends one table access at a time and waits for ``ta_ack`` (from
-all four lanes for the source registers) before the next.
+all four lanes for the source registers) before the next. ``ta_word`` never
+exceeds the table's last word.
