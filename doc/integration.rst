@@ -519,22 +519,30 @@ File                               Content
 ``mre_physical.v``                 Netlist with every cell and its supply pins
 ``mre.spef``                       Parasitics of the level, from the kit's one extraction rule
                                    set, which serves SS, TT and FF
-``mre.func.sdc``,                  The project's constraints of each mode as read on the final
-``mre.shift.sdc``                  layout
+``mre.func.sdc``,                  The project's constraints of each mode as sign-off reads them,
+``mre.shift.sdc``                  on the final layout: in mode ``func``, ``scan_en`` (and
+                                   ``test_mode`` at the top) held at 0
 ``manifest.txt``                   Run, commit, source databases with their checksums, every
                                    view with its size and checksum, status and notes
 ================================== ===========================================================
 
 Each Liberty view is written in a session with its corner alone, from the
-``func`` constraints without their driving cell, because the model writer
-would otherwise count the clock port's driver into every arc. The top's model
+``func`` constraints as sign-off reads them, without their driving cell,
+because the model writer would otherwise count the clock port's driver into
+every arc. No view carries a setting that only the flow makes for its
+repairs. The top's model
 times the lanes with the lane views of the same hand-off. The manifest fails
 on a missing or empty view, on a view without its closing lines, on a GDS
 whose extent differs from the LEF, on a stream older than its database, and
 on a lane cell in the top's GDS whose shapes differ from the lane's own
-stream. ``make check-handoff-case`` shows the target failing on an empty
+stream. It fails too on a ``func`` view that does not hold ``scan_en`` (and
+``test_mode`` at the top) at 0 or that carries a fanout limit, a false path
+from ``test_mode`` or a negative minimum input delay, and on a Liberty or SDC
+session whose log does not say that it read the constraints in sign-off
+form. ``make check-handoff-case`` shows the target failing on an empty
 database, and the manifest failing on an empty, a missing and a truncated
-view and on a lane cell without shapes. On the final databases of T8 and
+view, on a lane cell without shapes and on ``func`` constraints in the
+flow's form. On the final databases of T8 and
 L8, at commit 0925b2d, the target wrote 20 views, and the manifest found no
 fault.
 

@@ -75,8 +75,8 @@ handoff-manifest:
 	$(HANDOFF_MANIFEST)
 
 # ----------------------------------------------------------------------------
-# Bad inputs: an empty database, then views empty, missing, cut short, and
-# a lane cell without shapes
+# Bad inputs: an empty database, then views empty, missing, cut short, a
+# lane cell without shapes, and func constraints in the flow's form
 # ----------------------------------------------------------------------------
 check-handoff-case:
 	rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)/empty_database
@@ -85,7 +85,7 @@ check-handoff-case:
 	    HANDOFF_DIR=$(HANDOFF_CASES)/empty_database_views > $(HANDOFF_CASES)/empty_database.log 2>&1
 	grep -q "handoff: input .*/empty_database/6_final.odb is missing or empty" $(HANDOFF_CASES)/empty_database.log
 	$(PYTHON_EXE) tests/cases/handoff_broken.py $(HANDOFF_DIR) $(HANDOFF_CASES)
-	for case in empty_view missing_view truncated_view hollow_lane; do \
+	for case in empty_view missing_view truncated_view hollow_lane flow_constraints; do \
 	    ! $(PYTHON_EXE) scripts/handoff_manifest.py --dir $(HANDOFF_CASES)/$$case --run case \
 	        --lane-in $(HANDOFF_LANE_IN) --top-in $(HANDOFF_TOP_IN) \
 	        > $(HANDOFF_CASES)/$$case.log 2>&1 || exit 1; \
@@ -94,4 +94,10 @@ check-handoff-case:
 	grep -q "handoff_manifest: FAIL: mre/mre.shift.sdc is missing" $(HANDOFF_CASES)/missing_view.log
 	grep -q "handoff_manifest: FAIL: mre/mre.v has no line matching ^endmodule" $(HANDOFF_CASES)/truncated_view.log
 	grep -q "handoff_manifest: FAIL: mre/mre.gds: cell mre_lane has no shapes" $(HANDOFF_CASES)/hollow_lane.log
+	grep -q "handoff_manifest: FAIL: mre/mre.func.sdc does not hold test_mode at 0" $(HANDOFF_CASES)/flow_constraints.log
+	grep -q "handoff_manifest: FAIL: mre/mre.func.sdc does not hold scan_en at 0" $(HANDOFF_CASES)/flow_constraints.log
+	grep -q "handoff_manifest: FAIL: mre/mre.func.sdc carries a maximum fanout" $(HANDOFF_CASES)/flow_constraints.log
+	grep -q "handoff_manifest: FAIL: mre/mre.func.sdc carries a false path from test_mode" $(HANDOFF_CASES)/flow_constraints.log
+	grep -q "handoff_manifest: FAIL: mre_lane/mre_lane.func.sdc carries a negative minimum input delay" $(HANDOFF_CASES)/flow_constraints.log
+	grep -q "handoff_manifest: FAIL: logs/mre_liberty_fast.log does not say" $(HANDOFF_CASES)/flow_constraints.log
 	@echo "check-handoff-case: views and manifest failed on each bad input"

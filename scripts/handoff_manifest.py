@@ -53,6 +53,42 @@ def markers(name, kind, corner):
     }.get(kind, [])
 
 
+# Ports that mode func holds at 0 at each level, and the settings that the
+# constraints make only under the flow's SCAN_FREE switch. A func view must
+# hold the first and carry none of the second.
+FUNC_CASES = {"mre_lane": ("scan_en",), "mre": ("test_mode", "scan_en")}
+FLOW_ONLY = ((r"^set_max_fanout ", "a maximum fanout"),
+             (r"^set_false_path\b.*-from \[get_ports \{test_mode\}\]", "a false path from test_mode"),
+             (r"^set_input_delay -\d[\d.]*\b.*\s-min\b", "a negative minimum input delay"))
+# Sessions whose logs must say that they read the constraints in sign-off form
+FORM_LINE = "handoff: constraints read in sign-off form, SCAN_FREE unset"
+FORM_SESSIONS = [f"liberty_{corner}" for corner, _ in CORNERS] + [f"sdc_{mode}" for mode in MODES]
+
+
+def check_func_sdc(text, relative, name, faults):
+    """Mode func constraints as sign-off reads them"""
+    text = re.sub(r"\\\n\s*", " ", text)
+    for port in FUNC_CASES[name]:
+        if not re.search(rf"^set_case_analysis 0 \[get_ports \{{{port}\}}\]", text, re.M):
+            faults.append(f"{relative} does not hold {port} at 0")
+    for pattern, what in FLOW_ONLY:
+        count = len(re.findall(pattern, text, re.M))
+        if count:
+            faults.append(f"{relative} carries {what}, which only the flow sets ({count} line{'' if count == 1 else 's'})")
+
+
+def check_form_logs(folder, name, faults):
+    """Each session that read constraints did so in sign-off form"""
+    for session in FORM_SESSIONS:
+        path = os.path.join(folder, "logs", f"{name}_{session}.log")
+        if not os.path.isfile(path):
+            faults.append(f"logs/{name}_{session}.log is missing")
+            continue
+        with open(path, errors="replace") as handle:
+            if FORM_LINE not in handle.read():
+                faults.append(f"logs/{name}_{session}.log does not say that the constraints were read in sign-off form")
+
+
 def git(*args):
     return subprocess.run(["git", *args], capture_output=True, text=True, check=True).stdout
 
@@ -204,6 +240,9 @@ def main():
                 for marker in markers(name, kind, corner):
                     if not re.search(marker, text, re.M):
                         faults.append(f"{relative} has no line matching {marker}")
+                if kind == "sdc" and corner == "func":
+                    check_func_sdc(text, relative, name, faults)
+        check_form_logs(folder, name, faults)
 
     # Streams written after their databases
     for name, source in ((BLOCK, options.lane_in), ("mre", options.top_in)):
@@ -269,7 +308,9 @@ def main():
         "The logical netlist leaves out physical-only cells (fill, taps, decaps, endcaps, antenna cells",
         "and any cell whose pins are all supplies). Tie cells stay. The physical netlist keeps every cell",
         "with its supply pins.",
-        "Mode SDCs are the committed constraints as read on the final layout, reference pins chosen at SS.",
+        "Mode SDCs are the committed constraints as read on the final layout, reference pins chosen at SS,",
+        "in the form that sign-off reads: in mode func, scan_en (and test_mode at the top) held at 0.",
+        "Every Liberty and SDC view is read from the constraints in that form.",
         "The GDS views are the flow's final streams of the same databases, copied and checked.",
     ]
     lines += notes

@@ -104,8 +104,12 @@ proc skip_driving_cells {} {
     proc ::set_driving_cell {args} $body
 }
 
-# Constraints of the routed layout, then its parasitics
+# Constraints of the routed layout in the form that sign-off reads, then its
+# parasitics. The flow's make exports SCAN_FREE, with which the constraints
+# free the scan enable and test mode for repair; no view carries that form.
 proc read_constraints {sdc} {
+    unset -nocomplain ::env(SCAN_FREE)
+    puts "handoff: constraints read in sign-off form, SCAN_FREE unset"
     set ::clock_tree_built 1
     read_sdc [need_file $sdc]
     source $::env(PLATFORM_DIR)/setRC.tcl
