@@ -542,9 +542,16 @@ session whose log does not say that it read the constraints in sign-off
 form. ``make check-handoff-case`` shows the target failing on an empty
 database, and the manifest failing on an empty, a missing and a truncated
 view, on a lane cell without shapes and on ``func`` constraints in the
-flow's form. On the final databases of T8 and
-L8, at commit 0925b2d, the target wrote 20 views, and the manifest found no
-fault.
+flow's form. At commit 0b0b336 the target wrote 20 views from the final
+databases of each grade, T9 and L8 at 1.06 GHz and TG5 and LG2 at
+1.15 GHz, and the manifest found no fault in either.
+
+The Liberty views hold no arc for the asynchronous fall of
+``s_axis_tready`` with ``rst_n``, nor of ``pready`` with ``presetn``
+(section 2): each fall passes the clear pin of a reset synchroniser's
+register, whose arcs OpenSTA leaves out by default
+(``sta_preset_clear_arcs_enabled`` 0), and the view sessions keep that
+default.
 
 9.2 Reading the views
 ---------------------

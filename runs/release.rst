@@ -267,3 +267,48 @@ setup and hold equal T8's.
 views from the checkout at bb9657a under ``build/handoff_1150``::
 
     handoff_manifest: PASS: 20 views, 0 faults, build/handoff_1150/manifest.txt
+
+6. Hand-off views in sign-off form
+==================================
+
+Until commit 0b0b336 every hand-off session ran through the flow's make,
+which exports the flow-only switch ``SCAN_FREE`` from each level's
+synthesis settings, so the views were written from the flow's form of the
+``func`` constraints. Since 0b0b336 the view script reads the constraints
+as sign-off reads them, and the manifest checks the ``func`` views' form.
+The views of both grades were rebuilt from their final databases, which
+are those of the rebuild in ``runs/runs.rst``, section 3.12 (TG5 on LG2,
+T9 on L8), from the checkout at 0b0b336 with no changed or untracked
+file::
+
+    make GRADE=1150 handoff HANDOFF_AFTER= HANDOFF_RUN=TG5
+    handoff_manifest: PASS: 20 views, 0 faults, build/handoff_1150/manifest.txt
+    make handoff HANDOFF_AFTER= HANDOFF_RUN=T9
+    handoff_manifest: PASS: 20 views, 0 faults, build/handoff/manifest.txt
+
+In each ``func`` view ``scan_en``, and ``test_mode`` at the top, is held
+at 0, every minimum input delay of the lane is 0, and no fanout limit or
+false path from ``test_mode`` is left. The views written from the same
+1.15 GHz databases by the view script of ddc238e, the last before the
+mend (into ``build/handoff_1150_before``), fail the new manifest with 16
+faults::
+
+    handoff_manifest: FAIL: mre_lane/mre_lane.func.sdc does not hold scan_en at 0
+    handoff_manifest: FAIL: mre_lane/mre_lane.func.sdc carries a negative minimum input delay, which only the flow sets (394 lines)
+    handoff_manifest: FAIL: mre/mre.func.sdc does not hold test_mode at 0
+    handoff_manifest: FAIL: mre/mre.func.sdc does not hold scan_en at 0
+    handoff_manifest: FAIL: mre/mre.func.sdc carries a maximum fanout, which only the flow sets (1 line)
+    handoff_manifest: FAIL: mre/mre.func.sdc carries a false path from test_mode, which only the flow sets (1 line)
+
+and ten lines of the form ``logs/mre_liberty_slow.log does not say that
+the constraints were read in sign-off form``, one for each Liberty and SDC
+session of the two levels. Between the two sets, the lane's Liberty views
+lose the setup and hold arcs of ``scan_en`` (1,170 timing groups against
+1,168), and the top's lose six timing groups (1,915 against 1,909).
+``make check-handoff-case`` passed in both grades, with the new case of
+``func`` views in the flow's form failing on each of its six faults.
+
+The views stay under ``build/handoff`` and ``build/handoff_1150`` and are
+not committed. The release 1.0 views of section 2, and those of TG1 and
+TG4 in sections 3 and 5, were written before the mend and carry the flow's
+form.

@@ -39,8 +39,14 @@ script passed but one: the routed lane fills 52.74% of its core, over the
 partition utilisation of 52% (the floorplan check holds 51.5 to 52.5%),
 which stays open in `signoff/pending`. At the same commits the 1.06 GHz grade was rebuilt and
 its lane passed its release run again; its top's release run was stopped
-in DRC likewise (`runs/release.rst`, section 5). Section
-"Status" lists what is closed and what is open in each grade.
+in DRC likewise (`runs/release.rst`, section 5). A further rebuild of
+both grades from an empty folder, at ddc238e, gave the same lanes and new
+tops: TG5 at 1.15 GHz, whose flat setup misses by 1.5 ps at SS, and T9 at
+1.06 GHz, whose flat timing meets (`runs/runs.rst`, section 3.12). The
+hand-off views of both grades were rebuilt from those databases at
+0b0b336, with the constraints as sign-off reads them, and pass their
+manifest (`runs/release.rst`, section 6). Section "Status" lists what is
+closed and what is open in each grade.
 
 ![Routed top level TG4 of the 1.15 GHz grade: four lanes east, top column and replication table west](runs/img/mre_tg4_final.png)
 
@@ -123,8 +129,9 @@ Closed:
   0925b2d), and again with the release bars at release 1.1 from the same
   inputs, with every own script passing (`runs/release.rst`). The stage
   runner no longer hashes the top's thread count, and the grade's default
-  thread count is the one it was built at (8), so `make signoff` rebuilds
-  T8's routing exactly.
+  thread count is the one it was built at (8). A rebuild from an empty
+  build folder still gives a top of its own (T9, `runs/runs.rst`, section
+  3.12), while the lane comes out as L8.
 - 1.15 GHz grade: flow variant `g1150` of both levels with its own
   constraints, sign-off configurations and locked limits (`make GRADE=1150`).
   Lane LG2, rebuilt from an empty build folder, ends SIGNOFF PASS with the
@@ -133,10 +140,18 @@ Closed:
   the reset fan-out, scan shift, clock reports, SLVT share, channels,
   withdrawn macros and four-state reset passing, and hand-off
   views with a passing manifest (`make handoff GRADE=1150 HANDOFF_RUN=TG4`,
-  commit bb9657a). The top's hold at SS, which TG2 missed by 1.3 ps on
+  commit bb9657a, in the flow's form of the constraints). The top's hold at SS, which TG2 missed by 1.3 ps on
   scan-in links between clock-gate groups, is closed by the final stage's
   flat repair, which slows the launching register of such a link one
   flavour (`runs/runs.rst`, sections 3.9 and 3.11).
+- Hand-off views of both grades in the form that sign-off reads (mode
+  `func` with `scan_en`, and `test_mode` at the top, held at 0, and no
+  flow-only setting), rebuilt at 0b0b336 from TG5 and LG2 and from T9 and
+  L8, manifest PASS in both (`make GRADE=1150 handoff HANDOFF_AFTER=
+  HANDOFF_RUN=TG5`, `make handoff HANDOFF_AFTER= HANDOFF_RUN=T9`); the
+  manifest fails on views in the flow's form, shown on views written by
+  the script before the mend (`runs/release.rst`, section 6). The hand-off
+  views of release 1.0 and of TG1 and TG4 carried the flow's form.
 - Own scripts: scan shift simulation with chain lengths and balance, flat
   timing with the reset fan-out, clock reports, four-state reset simulation,
   utilisation and floorplan, channels, SLVT share (now over the placed
@@ -163,6 +178,21 @@ Open:
   decides a lane's run (`runs/release.rst`, section 5).
   `make signoff` itself was not run end to end at this commit; its steps
   were run one by one (the command at each level, then every own check).
+- TG5, the 1.15 GHz top of the latest rebuild (flow files of TG4), misses
+  flat setup by 1.5 ps at SS (TNS -3.9 ps) on `m1_axis_tready` into
+  `u_lane1`'s egress registers, whose port buffer is already at the
+  fastest flavour; listed in `signoff/pending`. A larger buffer needs a
+  placement and routing ECO on the routed top, not written. Alone, TG5
+  meets setup by +12.9 ps at SS and hold by +0.2 ps at SS and +2.1 ps at
+  FF. Its release run was made before the lane's own run on the same
+  build: 28 checks passed, DRC among them, and it failed `levels` (no
+  lane run had judged the lane's GDS) and `record` (power 14.73 mW
+  without the lanes' power, against the recorded 121.55 mW). T9's
+  release run was started likewise. The order is lane first, then top.
+- The Liberty views hold no arc for the asynchronous fall of
+  `s_axis_tready` with `rst_n` or of `pready` with `presetn`: each passes
+  a synchroniser register's clear pin, whose arcs OpenSTA leaves out by
+  default (integration notes, section 9.1).
 - TG4 does not reproduce TG3, routed with the same flow files (final
   stage before repair -69.5 ps and -2.9 ps against -59.1 ps and -2.1 ps,
   with `scan_en` free); the cause is not known. The lanes rebuild
