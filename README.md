@@ -188,7 +188,9 @@ Open:
   build: 28 checks passed, DRC among them, and it failed `levels` (no
   lane run had judged the lane's GDS) and `record` (power 14.73 mW
   without the lanes' power, against the recorded 121.55 mW). T9's
-  release run was started likewise. The order is lane first, then top.
+  release run, started likewise, failed the same two checks with 28
+  passed. The lanes' own release runs then ended SIGNOFF PASS in both
+  grades (29 passed); neither top was run again after them.
 - The Liberty views hold no arc for the asynchronous fall of
   `s_axis_tready` with `rst_n` or of `pready` with `presetn`: each passes
   a synchroniser register's clear pin, whose arcs OpenSTA leaves out by
