@@ -312,3 +312,90 @@ The views stay under ``build/handoff`` and ``build/handoff_1150`` and are
 not committed. The release 1.0 views of section 2, and those of TG1 and
 TG4 in sections 3 and 5, were written before the mend and carry the flow's
 form.
+
+7. Hand-off of both grades
+==========================
+
+The hand-off views of both grades come from the final databases of one
+build from an empty build folder, with the flow files of commit ddc238e
+(``runs/runs.rst``, sections 3.12 and 3.13): lane L8 and top T9 at
+1.06 GHz, lane LG2 and top TG5 at 1.15 GHz. They were written at commit
+0b0b336 (section 6). On the same databases the lanes' release runs were
+made first, from the checkout at 0b0b336, and the tops' after them, from
+the checkout at 69fd293::
+
+    signoff run signoff/mre_lane.toml --release -j 3 --out build/signoff/mre_lane_release
+    signoff run signoff/mre_lane_1150.toml --release -j 3 --out build/signoff/mre_lane_1150_release
+    signoff run signoff/mre.toml --release -j 6 --out build/signoff/mre_release
+    signoff run signoff/mre_1150.toml --release -j 5 --out build/signoff/mre_1150_release
+
+All four ended SIGNOFF PASS::
+
+    SIGNOFF PASS mre_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mre_lane_1150: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mre: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS mre_1150: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The commits from 0b0b336 to 69fd293 change records, documents and the
+pending list, to which they add the own-check row ``flat_timing_1150``;
+no input of either level changed. The own checks ran by their make targets
+from the checkout at 69fd293 (``make GRADE=1060 check-reset-x
+check-withdrawn-final check-slvt check-channels check-floorplan-final
+check-scan-lane check-scan-top flat-timing clock-report-lane
+clock-report-top check-cases-final``, one target at a time, and the same
+with ``GRADE=1150``). ``make signoff``, which runs the same steps in one
+call, was not itself run. The verdicts are given in the following table.
+
+====================================== ============================================= ==============
+Check                                  Result                                        Run
+====================================== ============================================= ==============
+``mre_lane``, release                  SIGNOFF PASS, 29 passed                       L8
+``mre``, release                       SIGNOFF PASS, 30 passed                       T9
+``mre_lane_1150``, release             SIGNOFF PASS, 29 passed                       LG2
+``mre_1150``, release                  SIGNOFF PASS, 30 passed                       TG5
+Flat timing, 1.06 GHz                  met, setup +12.0 ps SS, hold +0.03 ps FF      T9 with L8
+Flat timing, 1.15 GHz                  **FAIL**, setup -1.5 ps SS (TNS -3.9 ps)      TG5 with LG2
+Reset fan-out, 1.06 GHz; 1.15 GHz      met, +154.1 / +3.0 ps; +158.5 / +15.9 ps      both
+Scan shift, lane and top               PASS in both grades, 8 and 10 chains          both
+Clock reports, lane and top            written, SS and FF, database and flat         both
+Four-state reset                       PASS, 16 outputs                              RTL
+Withdrawn macros                       PASS, four netlists clean, both grades        both
+SLVT share, 1.06 GHz; 1.15 GHz         PASS, 0.1% lane, 0.5% top; 0.4%, 0.7%         both
+Channels between lanes                 PASS, 5.184 um, both grades                   both
+Floorplan and utilisation, 1.06 GHz    PASS, lane 52.4%                              L8
+Floorplan and utilisation, 1.15 GHz    **FAIL**, lane 52.74% against 51.5 to 52.5%   LG2
+Bad inputs of the own checks           every check failed on its bad input, both     both
+Hand-off, 1.06 GHz                     manifest PASS, 20 views, commit 0b0b336       T9, L8
+Hand-off, 1.15 GHz                     manifest PASS, 20 views, commit 0b0b336       TG5, LG2
+====================================== ============================================= ==============
+
+The 1.06 GHz grade is therefore signed off at both levels on these
+databases, and its views are the signed-off hand-off. The 1.15 GHz grade
+is not signed off: the sign-off command passes both levels, while flat
+timing and the floorplan check fail, both listed in ``signoff/pending``.
+Its views are those of TG5 and LG2 and carry that status.
+
+The main figures of the four release runs are given in the following
+table. Power, drop and every path through a memory rest on the memories'
+typical-only views and are estimates.
+
+=================================== ================== ================== ================== ==================
+Figure                              L8                 T9                 LG2                TG5
+=================================== ================== ================== ================== ==================
+Setup slack, SS                     +24.8 ps           +10.4 ps           +10.0 ps           +12.9 ps
+Hold slack, FF                      +0.69 ps           +1.0 ps            +2.0 ps            +2.1 ps
+Hold slack, SS                      +7.2 ps            +19.7 ps           +9.4 ps            +0.2 ps
+Clock latency, SS                   303.6 ps           532.9 ps           274.4 ps           529.3 ps
+Clock skew, port skew               79.3, 45.2 ps      75.6, 40.4 ps      66.0, 36.5 ps      50.0, 26.1 ps
+Clock slew, TT                      49.2 ps            27.3 ps            56.2 ps            22.3 ps
+Static IR drop                      0.61%              1.67%              0.67%              1.80%
+Power at the workload, TT           24.77 mW           113.02 mW          26.74 mW           121.68 mW
+DRC and router violations           0, 0               0, 0               0, 0               0, 0
+Mutants, whole and control draw     29/30, 18/20       30/30, 20/20       29/30, 18/20       30/30, 20/20
+=================================== ================== ================== ================== ==================
+
+The tops' power counts the four lanes from the lanes' own runs. The
+views stay under ``build/handoff`` and ``build/handoff_1150`` and are not
+committed. Their manifests name commit 0b0b336 with no changed or
+untracked file, and the checksums that they give for the four final
+databases equal those of the databases that the release runs judged.
