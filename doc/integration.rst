@@ -16,33 +16,34 @@ on four 256-bit egress ports on the east edge. Tables and registers are
 reached over APB on the north edge. The block ``mre`` is delivered hardened,
 with four placed copies (``u_lane0`` to ``u_lane3``) of the hardened lane
 partition ``mre_lane``. The core clock ``clk`` runs at 1.06 GHz (943 ps) and
-the APB clock ``pclk`` at 100 MHz, asynchronous to it. The router chip carries
-two engines, each with its own ports, resets and APB address range.
+the APB clock ``pclk`` at 100 MHz, asynchronous to it. A 1.15 GHz grade in
+the same outline is described in section 12. The router chip carries two
+engines, each with its own ports, resets and APB address range.
 
 Every figure in these notes names the run that made it, as listed in the
-Furling-MRE Runs. The latest routed lane is L8, and the latest routed top is
-T8, which was built on L8's views and GDS. Both come from one clean build, on
-which ``make signoff`` at commit 0925b2d passed at both levels, and every
-project script passed with it. The block is therefore signed off
-(section 11). Figures that rest on the typical-only memory views are
-estimates. The block's main figures are given in the following table.
+Furling-MRE Runs. The 1.06 GHz grade is delivered as lane L8 and top T9,
+which is built on L8's views and GDS, and it is signed off. The 1.15 GHz
+grade, lane LG2 and top TG5, is not signed off, because its flat timing and
+its floorplan check fail (section 11). Figures that rest on the typical-only
+memory views are estimates. The main figures of the 1.06 GHz grade are given
+in the following table.
 
 ====================== ============================================= =========
 Item                   Value                                         Run
 ====================== ============================================= =========
 Die                    281.394 x 365.850 um, fixed at RTL freeze     frozen
 Lane die               211.68 x 86.40 um                             frozen
-Placed instances       139,164 (4 x 27,558 + 28,932 of the top),     L8, T8
+Placed instances       139,164 (4 x 27,558 + 28,932 of the top),     L8, T9
                        taps and macros included, fill and decaps
                        aside
 Memory macros          28 ``fakeram_256x64``, 16                     frozen
                        ``fakeregfile_128x64``
 Signal ports           1,594                                         frozen
 Supply pins            ``VDD`` and ``VSS`` on M9                     frozen
-Setup slack, SS        +8.3 ps                                       T8
-Hold slack, FF         +2.3 ps                                       T8
-Power at the workload  113.0 mW, TT (estimate)                       T8, L8
-Sign-off verdict       SIGNOFF PASS at both levels                   L8, T8
+Setup slack, SS        +10.4 ps                                      T9
+Hold slack, FF         +1.0 ps                                       T9
+Power at the workload  113.0 mW, TT (estimate)                       T9, L8
+Sign-off verdict       SIGNOFF PASS at both levels, signed off       L8, T9
 ====================== ============================================= =========
 
 2. Resets
@@ -115,13 +116,13 @@ Instance                             x             y                  Run
 ``u_lane1``                          65.610        185.472 to 271.872 frozen
 ``u_lane2``                          65.610        93.888 to 180.288  frozen
 ``u_lane3``                          65.610        2.304 to 88.704    frozen
-Replication table, north bank (2)    1.080, ``MY`` 198.720 to 286.080 T7, T8
-Replication table, south bank (2)    1.080, ``MY`` 78.960 to 166.320  T7, T8
+Replication table, north bank (2)    1.080, ``MY`` 198.720 to 286.080 T9
+Replication table, south bank (2)    1.080, ``MY`` 78.960 to 166.320  T9
 ==================================== ============= ================== =======
 
 The two memories of a bank stand 45.36 um apart, so that a gap of 3.36 um
-without rows lies between them (T7, T8). The channels between lanes are
-5.184 um wide and hold no cells (T7, T8). The block's core is 279.234 x
+without rows lies between them (T9). The channels between lanes are
+5.184 um wide and hold no cells (T9). The block's core is 279.234 x
 361.530 um at (1.080, 2.160). It uses M1 to M7 for signals and M8 and M9 for
 its power mesh, and its LEF obstructs every layer from M1 to M9, so chip
 wiring is routed around it.
@@ -137,23 +138,23 @@ following table (positions in um along the edge, from the south or west).
 ======= ============================== ======= ========== ================ ======
 Edge    Group                          Pins    Layers     Position         Run
 ======= ============================== ======= ========== ================ ======
-West    ``s_axis_*``, ``clk``,         325     M4, M6     169.0 to 196.9   T7, T8
+West    ``s_axis_*``, ``clk``,         325     M4, M6     169.0 to 196.9   T9
         ``rst_n``
-East    ``m0_axis_*``                  291     M4, M6     279.9 to 360.8   T7, T8
-East    ``m1_axis_*``                  291     M4, M6     188.3 to 269.3   T7, T8
-East    ``m2_axis_*``                  291     M4, M6     96.7 to 177.7    T7, T8
-East    ``m3_axis_*``                  291     M4, M6     5.1 to 86.1      T7, T8
-North   APB, with ``pclk`` and         83      M5, M7     34.8 to 52.0     T8
+East    ``m0_axis_*``                  291     M4, M6     279.9 to 360.8   T9
+East    ``m1_axis_*``                  291     M4, M6     188.3 to 269.3   T9
+East    ``m2_axis_*``                  291     M4, M6     96.7 to 177.7    T9
+East    ``m3_axis_*``                  291     M4, M6     5.1 to 86.1      T9
+North   APB, with ``pclk`` and         83      M5, M7     34.8 to 52.0     T9
         ``presetn``
-North   ``scan_en``, ``test_mode``,    20      M5         61.7 to 63.5     T7, T8
+North   ``scan_en``, ``test_mode``,    20      M5         61.7 to 63.5     T9
         ``scan_in``, ``scan_out[7:0]``
-North   ``scan_out[9:8]``              2       M7         20.8 to 28.1     T8
+North   ``scan_out[9:8]``              2       M7         20.8 to 28.1     T9
 South   none                           0
 ======= ============================== ======= ========== ================ ======
 
-``clk`` sits at y = 193.6 um and ``rst_n`` beside it (T7, T8). The single-bit
+``clk`` sits at y = 193.6 um and ``rst_n`` beside it (T9). The single-bit
 egress signals (``tvalid``, ``tready``, ``tlast``) of lane k are on M4 near
-its middle, at 321.9, 230.3, 138.7 and 47.1 um for k = 0 to 3 (T8). The
+its middle, at 321.9, 230.3, 138.7 and 47.1 um for k = 0 to 3 (T9). The
 regions are set in ``flow/mre/pins.tcl`` as given in the following table.
 
 ======= ========================================================================
@@ -175,9 +176,9 @@ The block has two clocks and two modes, given in the following table.
 ========= ======================== ============ ============ ===================
 Clock     Pin                      ``func``     ``shift``    Loads
 ========= ======================== ============ ============ ===================
-``clk``   West, y = 193.6 um (T8)  943 ps       10 ns        Top core logic, 4
+``clk``   West, y = 193.6 um (T9)  943 ps       10 ns        Top core logic, 4
                                                              memories, 4 lanes
-``pclk``  North, x = 44.3 um (T8)  10 ns        10 ns        APB side, 89
+``pclk``  North, x = 44.3 um (T9)  10 ns        10 ns        APB side, 89
                                                              registers
 ========= ======================== ============ ============ ===================
 
@@ -186,10 +187,10 @@ chains, 0 to 8 on ``clk`` and 9 on ``pclk``, from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 7 pass through the four lanes in series and then
 through a segment of 262 to 267 of the top's flops behind ``u_lane3``, which
 ends near the chain's ``scan_out`` pin. Chain 8 holds the rest of the top's
-core flops and chain 9 the 87 flops of the APB side (T8). In T8, on L8's
+core flops and chain 9 the 87 flops of the APB side (T9). In T9, on L8's
 views, each chain passes 521 or 522 flops in each lane, so that every ``clk``
 chain holds 2,350 or 2,351 flops and the ten chains 21,240. The scan shift
-simulation of the routed netlists passes on all ten chains (T8, L8).
+simulation of the routed netlists passes on all ten chains (T9, L8).
 
 The top's tree drives its registers, the four replication-table memories and
 the clock pins of the lanes, and each lane has its own tree. A chain of
@@ -203,16 +204,13 @@ abstract session writes that mean (276.7 ps in L8). The view's
 latest register and the balance is of the mean. A session at the end of the
 tree stage times the globally routed top flat with the lanes' own routed
 netlist and parasitics, and adds or removes chain buffers. After detailed
-routing the chain buffers' flavours are stepped in flat timing. T8 is the
-first top built this way, with chains of 3 to 5 buffers (section 4.2). T7
-predates these changes. Its chains of one or two buffers were built in LVT
-and could not make up the 18 to 50 ps by which routing left its lanes early.
+routing the chain buffers' flavours are stepped in flat timing. The chains
+of T9 hold 3, 4, 4 and 5 buffers for ``u_lane0`` to ``u_lane3``
+(section 4.2).
 
 Each memory has a leaf buffer of its own at the register level. In the lane
 the repair of the routed database sets these buffers to SLVT, which keeps
-their footprint and wires. In L7 one of them, placed across an M5 supply
-pair, had 68 ps of delay at FF, and three memory write-data inputs missed
-hold by up to 4 ps. L8 meets hold at FF with 0.69 ps to spare.
+their footprint and wires. L8 meets hold at FF with 0.69 ps to spare.
 
 4.2 Measured insertion delay and skew
 -------------------------------------
@@ -226,39 +224,39 @@ extracted layout.
 ================================================ ============== ======= ============== ======
 Figure                                           SS             TT      FF             Run
 ================================================ ============== ======= ============== ======
-``clk``, mean arrival at the top's registers     532.9          399.3   324.3          T8
-``clk``, skew as sign-off reports it             76.4           not run not run        T8
-``clk``, port skew (limit 47.2, 5% of a period)  41.7           32.0    26.3           T8
-``clk``, arrival at the four lane clock pins     264.0 to 275.0 not run 168.6 to 170.6 T8
-``clk``, boundary registers of the top, flat     562.1          not run not run        T8, L8
-``clk``, mean arrival at lane registers, flat    564.8 to 569.1 not run not run        T8, L8
+``clk``, mean arrival at the top's registers     532.9          399.2   324.2          T9
+``clk``, skew as sign-off reports it             75.6           not run not run        T9
+``clk``, port skew (limit 47.2, 5% of a period)  40.4           30.9    25.3           T9
+``clk``, arrival at the four lane clock pins     264.8 to 275.9 not run 168.9 to 171.2 T9
+``clk``, boundary registers of the top, flat     562.3          not run not run        T9, L8
+``clk``, mean arrival at lane registers, flat    565.7 to 570.0 not run not run        T9, L8
 ``clk``, lane pin to lane registers, mean        303.6          227.2   186.3          L8
 ``clk``, port skew inside a lane                 45.2           44.1    43.9           L8
-``pclk``, mean arrival at the APB registers      68.9           51.7    42.3           T8
-``pclk``, port skew (limit 500)                  1.2            1.3     1.3            T8
+``pclk``, mean arrival at the APB registers      68.9           51.8    42.4           T9
+``pclk``, port skew (limit 500)                  1.2            1.2     1.3            T9
 ================================================ ============== ======= ============== ======
 
 The arrivals, the skew and the port skews are those of the sign-off runs,
 and the lane clock pins are those of the clock report of the top's database
 (``make clock-report-top``). The flat figures are those of the routed
-balance stage (``flow/mre/balance_flat.tcl``), which times T8 with L8's
+balance stage (``flow/mre/balance_flat.tcl``), which times T9 with L8's
 netlist and parasitics, one copy for each lane, in late arrival at SS. The
 boundary registers are the 1,863 top registers that exchange data with the
 lanes. Port skew is the largest distance of a port register's clock from
 the mean. The worst ``clk`` port register is ``u_broadcast/centre_position[6]``
-at 491.3 ps at SS (T8).
+at 492.5 ps at SS (T9).
 
-After routing, the lanes' registers were clocked 2.7 to 7.0 ps after the
-boundary registers at SS. The balance stage took no flavour step, because
-every chain buffer was already SLVT and none could be made faster (T8, L8).
-The flat clock reports take each clock pin midway between its early and late
-arrival. They put the mean at the lanes' registers at 527.9 to 532.0 ps at
-SS and 340.8 to 343.6 ps at FF, against 532.9 and 324.3 ps at the top's
-registers, since the SLVT chains and the lanes' trees scale differently
-between the corners (T8, L8). Flat hold passes at both corners (section 11).
-The spread over the top's registers is 76.4 ps at SS and 53.0 ps at FF (T8).
-The clock slew at TT reaches 27.0 ps at the top (T8) and 49.2 ps in the lane
-(L8), against a limit of 60 ps.
+In the routed layout the lanes' registers are clocked 3.4 to 7.7 ps after
+the boundary registers at SS. The balance stage makes no flavour step,
+because every chain buffer is already SLVT and none can be made faster
+(T9, L8). The flat clock reports take each clock pin midway between its
+early and late arrival. They put the mean at the lanes' registers at 528.8
+to 532.9 ps at SS and 341.3 to 344.2 ps at FF, against 532.9 and 324.2 ps at
+the top's registers, since the SLVT chains and the lanes' trees scale
+differently between the corners (T9, L8). Flat hold passes at both corners
+(section 11). The spread over the top's registers is 75.6 ps at SS and
+52.5 ps at FF (T9). The clock slew at TT reaches 27.3 ps at the top (T9) and
+49.2 ps in the lane (L8), against a limit of 60 ps.
 
 5. Port timing and corners
 ==========================
@@ -298,15 +296,15 @@ The worst slacks at the ports are given in the following table.
 =================================================== ============== =====
 Path                                                Slack          Run
 =================================================== ============== =====
-``s_axis_tvalid`` to the ingress data clock gate    +8.3 ps, SS    T8
-``u_ingress/ready`` to ``s_axis_tready``            +143.4 ps, SS  T8
-``presetn`` to its synchroniser, recovery           +914.6 ps, SS  T8
-``u_broadcast`` mouth register to ``scan_out[7]``,  +30.0 ps, FF   T8
+``s_axis_tvalid`` to the ingress data clock gate    +10.4 ps, SS   T9
+``u_ingress/ready`` to ``s_axis_tready``            +143.9 ps, SS  T9
+``presetn`` to its synchroniser, recovery           +914.5 ps, SS  T9
+``u_broadcast`` mouth register to ``scan_out[7]``,  +33.3 ps, FF   T9
 output hold
 =================================================== ============== =====
 
 The worst slacks of the top's sign-off run in each mode and corner are given
-in the following table (T8, ps). In mode ``func`` the worst setup path is
+in the following table (T9, ps). In mode ``func`` the worst setup path is
 the one into the ingress data clock gate at every corner. The worst hold at
 TT and FF ends on a scan input in ``u_broadcast``, and at SS on a
 table-access register that ``u_lane3`` loads.
@@ -314,20 +312,18 @@ table-access register that ``u_lane3`` loads.
 ======= ====== ========== ==========
 Mode    Corner Setup      Hold
 ======= ====== ========== ==========
-func    SS     +8.3       +18.3
-func    TT     +144.9     +13.0
-func    FF     +225.9     +2.3
-shift   SS     +605.3     +18.3
-shift   TT     +713.6     +13.0
-shift   FF     +767.6     +2.3
+func    SS     +10.4      +19.7
+func    TT     +149.6     +11.4
+func    FF     +224.5     +1.0
+shift   SS     +604.3     +19.7
+shift   TT     +713.0     +11.4
+shift   FF     +767.5     +1.0
 ======= ====== ========== ==========
 
 The scan outputs of chains 0 to 7 leave from the top's own segment flops
 (section 4.1). Flat timing counts the port budgets from the mean arrival of
-all registers, the lanes' included, and meets them there too (T8, L8,
-section 11). In T7 the path to ``scan_out[6]`` still ran through buffers
-that placement had put on the old path from ``u_lane3`` and missed there by
-5.1 ps.
+all registers, the lanes' included, and meets them there too (T9, L8,
+section 11).
 
 5.2 Corners
 -----------
@@ -382,15 +378,13 @@ given in the following table, as a share of 0.70 V.
 ====== ============ ============================================= ============================================ ======
 Level  Limit        ``VSS``                                       ``VDD``                                      Run
 ====== ============ ============================================= ============================================ ======
-Top    2% (14 mV)   1.67% (11.7 mV), in ``u_lane3``               1.66% (11.6 mV), in ``u_lane0``              T8
+Top    2% (14 mV)   1.67% (11.7 mV), in ``u_lane3``               1.66% (11.6 mV), in ``u_lane0``              T9
 Lane   1% (7 mV)    0.49% (3.4 mV), at ``clkbuf_leaf_1_clk_regs`` 0.61% (4.2 mV), at ``clkbuf_3_2_0_clk_regs`` L8
-Block  3% (21 mV)   2.16% (15.1 mV)                               2.27% (15.9 mV)                              T8, L8
+Block  3% (21 mV)   2.16% (15.1 mV)                               2.26% (15.8 mV)                              T9, L8
 ====== ============ ============================================= ============================================ ======
 
-The top's figures are T8's, with the lanes drawing their current of L8. The
-lane's figures are L8's, at 24.77 mW, and the block's add the two. In L5 the
-lane's ``VSS`` drop was 1.02% at a memory leaf buffer, and since L6 those
-buffers are placed across an M5 supply pair.
+The top's figures are T9's, with the lanes drawing their current of L8. The
+lane's figures are L8's, at 24.77 mW, and the block's add the two.
 
 The chip grid must provide the following.
 
@@ -403,7 +397,7 @@ The chip grid must provide the following.
 - A supply whose drop up to those points lies outside the block's 3%. The
   package and the bumps are not part of the block's budget.
 - About 113 mW at the workload (section 7), which is 161 mA at 0.70 V
-  (estimate, T8).
+  (estimate, T9).
 
 A chip grid that feeds the straps at other points must repeat the top's
 static drop analysis with its own points.
@@ -425,16 +419,16 @@ Part                                                        Power        Run
 Lane logic (internal 3.88 mW, switching 1.87 mW)            5.63 mW      L8
 Lane memories at their budgets (6 x 1.5 mW and 4 x 2.5 mW)  19.15 mW     L8
 Lane                                                        24.77 mW     L8
-Top logic (internal 5.59 mW, switching 2.30 mW)             7.92 mW      T8
-Top memories (4 x 1.5 mW) and the four lanes, as macros     105.10 mW    T8, L8
-Block                                                       113.02 mW    T8, L8
+Top logic (internal 5.59 mW, switching 2.30 mW)             7.92 mW      T9
+Top memories (4 x 1.5 mW) and the four lanes, as macros     105.10 mW    T9, L8
+Block                                                       113.02 mW    T9, L8
 =========================================================== ============ =======
 
-T8's sign-off run counts the four lanes, whose own run passes on the same
+T9's sign-off run counts the four lanes, whose own run passes on the same
 GDS, among its macros beside the top's four memories. Of the 105.10 mW, about
 6 mW are the memories at their budgets and about 99.1 mW the four lanes.
-Leakage is 0.03 mW at the top (T8) and 0.02 mW in each lane (L8). The clock
-network takes 3.59 mW at the top (T8) and 2.02 mW in each lane (L8).
+Leakage is 0.03 mW at the top (T9) and 0.02 mW in each lane (L8). The clock
+network takes 3.59 mW at the top (T9) and 2.02 mW in each lane (L8).
 
 8. Restricted memory set
 ========================
@@ -488,7 +482,7 @@ Every netlist at every level is checked for the withdrawn macro by
 in CI. ``make check-withdrawn-final`` adds the final netlists of both levels
 and is part of ``make signoff``. It is seen to fail on
 ``tests/cases/withdrawn_macro.v`` (``make check-cases``). On the synthesised
-and final netlists of L8 and T8 it passes on all four.
+and final netlists of L8 and T9 it passes on all four.
 
 9. Hand-off views
 =================
@@ -542,9 +536,13 @@ session whose log does not say that it read the constraints in sign-off
 form. ``make check-handoff-case`` shows the target failing on an empty
 database, and the manifest failing on an empty, a missing and a truncated
 view, on a lane cell without shapes and on ``func`` constraints in the
-flow's form. At commit 0b0b336 the target wrote 20 views from the final
-databases of each grade, T9 and L8 at 1.06 GHz and TG5 and LG2 at
-1.15 GHz, and the manifest found no fault in either.
+flow's form.
+
+The delivered views were written at commit 0b0b336 from the final databases
+as they stood, T9 and L8 for 1.06 GHz (``make handoff HANDOFF_AFTER=
+HANDOFF_RUN=T9``) and TG5 and LG2 for 1.15 GHz (``make GRADE=1150 handoff
+HANDOFF_AFTER= HANDOFF_RUN=TG5``). Each manifest passed with 20 views and
+no fault (Furling-MRE Release, section 7).
 
 The Liberty views hold no arc for the asynchronous fall of
 ``s_axis_tready`` with ``rst_n``, nor of ``pready`` with ``presetn``
@@ -609,57 +607,87 @@ kept and the source registers are cleared.
 11. Open items
 ==============
 
-The block is signed off. On one clean build, ``make signoff`` at commit
-0925b2d gave SIGNOFF PASS for ``mre_lane`` with 29 checks passed (L8) and
-SIGNOFF PASS for ``mre`` with 30 (T8), whose ``levels`` check reads the
-lane's pass on the same GDS. Every project script passed on the same
-databases. These are the flat timing and the reset fan-out, the scan shift
-simulation through all ten chains, the clock reports, the SLVT share, the
-channels, the withdrawn-macro check, the four-state reset simulation and the
-floorplan check. SLVT cells are 0.3% of the top's instances and 0.1% of the
-lane's, against the specification's limit of 35% (T8, L8). What stays open,
-and the margins that are met but small, are given in the following table.
+The 1.06 GHz grade is signed off. On one build, the release runs of the
+sign-off command ended SIGNOFF PASS for ``mre_lane`` with 29 checks passed
+(L8) and then for ``mre`` with 30 (T9), whose ``levels`` check reads the
+lane's pass on the same GDS (Furling-MRE Release, section 7). Every own
+check passed on the same databases. These are the flat timing and the reset
+fan-out, the scan shift simulation through the lane's eight chains and the
+top's ten, the clock reports, the SLVT share, the channels, the
+withdrawn-macro check, the four-state reset simulation, the floorplan check
+and the bad inputs of the checks. SLVT cells are 0.5% of the top's instances
+(113 cells) and 0.1% of the lane's (30 cells), against the specification's
+limit of 35% (T9, L8).
+
+The 1.15 GHz grade is not signed off. Its release runs also ended SIGNOFF
+PASS, for ``mre_lane_1150`` with 29 checks passed (LG2) and then for
+``mre_1150`` with 30 (TG5), but two own checks fail on the same databases,
+the flat timing and the floorplan check. Both stand in ``signoff/pending``.
+The other own checks pass, and SLVT cells are 0.7% of the top's instances
+(159 cells) and 0.4% of the lane's (TG5, LG2).
+
+What stays open, and the margins that are met but small, are given in the
+following table.
 
 ================================ ============================================================= =======
 Item                             Figure and cause                                              Run
 ================================ ============================================================= =======
-Lane mutants                     Mutants 5 and 97 survive (29 of 30 and 19 of 20 caught,       L8
-                                 above the limits of 26 and 14). No behaviour that the
-                                 Furling-MRE Interface Specification defines shows them.
-Hold margins                     Met but small. Flat hold at FF is +0.03 ps inside             T8, L8
+Flat setup, 1.15 GHz             Not met. Setup misses by 1.5 ps at SS in mode ``func``        TG5,
+                                 (TNS -3.9 ps), from ``m1_axis_tready`` to                     LG2
+                                 ``u_lane1/u_rotator/m_axis_tdata[39]``. The port buffer
+                                 on the path is already of the fastest flavour, and a larger
+                                 one needs a placement and routing change of the routed top.
+Lane utilisation, 1.15 GHz       Fails the floorplan check. The routed lane fills 52.74% of    LG2
+                                 its core against the partition's 52%, which the check holds
+                                 to 51.5 to 52.5%.
+Lane mutants                     Mutants 5, 97 and 107 survive in both grades (29 of 30 and    L8,
+                                 18 of 20 caught, above the limits of 26 and 14). No           LG2
+                                 behaviour that the Furling-MRE Interface Specification
+                                 defines shows mutant 5 or 97. Mutant 107 delays a lookup
+                                 after a raw write to word 6 or 7. The lane's own bench
+                                 kills it, but a release run counts the top's bench alone
+                                 (Furling-MRE Runs, section 2.18).
+Hold margins, 1.06 GHz           Met but small. Flat hold at FF is +0.03 ps inside             T9, L8
                                  ``u_lane3`` (``u_table/raw_words[15]`` to the scan input of
-                                 ``u_table/staging[64]``), and the lane alone has +0.69 ps at
-                                 a write-data input of ``u_table/g_word[2]``.
+                                 ``u_table/staging[64]``). The top alone has +1.0 ps at FF
+                                 on a scan input in ``u_broadcast``, and the lane alone
+                                 +0.69 ps at a write-data input of ``u_table/g_word[2]``.
+Hold margins, 1.15 GHz           Met but small (section 12).                                   TG5
 ================================ ============================================================= =======
 
-The flat timing of T8 with L8 (``make flat-timing``) is given in the following
-table (ps). The reset fan-out meets with 155.3 ps of setup (from the top's
-reset register, at SS) and 3.0 ps of hold (from each lane's reset registers,
-at FF).
+The flat timing of T9 with L8 (``make flat-timing``) is given in the
+following table (ps). The reset fan-out meets with 154.1 ps of setup (from
+the top's reset register, at SS) and 3.0 ps of hold (from each lane's reset
+registers, at FF).
 
 ======= ====== ============ ============ ========== ==========
 Mode    Corner Setup WNS    Setup TNS    Hold WNS   Hold TNS
 ======= ====== ============ ============ ========== ==========
-func    SS     +10.4        0            +5.8       0
-func    FF     +208.3       0            +0.03      0
-shift   SS     +605.3       0            +5.8       0
-shift   FF     +767.6       0            +0.7       0
+func    SS     +12.0        0            +7.1       0
+func    FF     +210.1       0            +0.03      0
+shift   SS     +604.3       0            +7.1       0
+shift   FF     +767.5       0            +0.7       0
 ======= ====== ============ ============ ========== ==========
 
-Some checks are limited in scope. The DRC deck judged 215 of the
-top's 1,073 windows (T8) and 40 of the lane's 198 (L8), with no violation.
-Antennas are not checked, because the kit has no antenna rules. The memory
-views are typical only and without true power, so memory timing, power and
-IR drop are estimates.
+The flat timing of TG5 with LG2 (``make GRADE=1150 flat-timing``) is given
+in the following table (ps). The reset fan-out meets with 158.5 ps of setup
+(from the top's reset register, at SS) and 15.9 ps of hold (from each lane's
+reset registers, at FF).
 
-L6 closed the lane's RTL comparison and its ``VSS`` drop, and L8 its hold at
-FF, with 25 ps more input hold in the flow's constraints and the memory leaf
-buffers in SLVT. T7 closed the top's clock slew, the two M4 spacing violations
-at the replication-table memories and the balance of the scan chains. T8,
-the first top built on the views and GDS of a passing lane, closed the
-sign-off levels, flat setup and the balance of the lane clocks, with the lane
-tree set from the mean register arrival and the chains balanced flat at
-global routing.
+======= ====== ============ ============ ========== ==========
+Mode    Corner Setup WNS    Setup TNS    Hold WNS   Hold TNS
+======= ====== ============ ============ ========== ==========
+func    SS     -1.5         -3.9         +0.2       0
+func    FF     +198.7       0            +1.9       0
+shift   SS     +456.2       0            +16.3      0
+shift   FF     +667.2       0            +2.1       0
+======= ====== ============ ============ ========== ==========
+
+Some checks are limited in scope. The DRC deck judged 215 of the top's
+1,073 windows (T9, TG5) and 40 of the lane's 198 (L8, LG2), with no
+violation. Antennas are not checked, because the kit has no antenna rules.
+The memory views are typical only and without true power, so memory timing,
+power and IR drop are estimates.
 
 12. The 1.15 GHz grade
 ======================
@@ -685,29 +713,28 @@ Scan chains 0 to 8  ``scan_in[8:0]``, ``scan_out[8:0]``   ``clk``  392 ps     44
 =================== ===================================== ======== ========== ============
 
 The grade's figures are given in the following table, beside those of the
-1.06 GHz grade (release 1.0).
+1.06 GHz grade.
 
-====================== ================================= ==================================
-Item                   1.06 GHz (L8, T8)                 1.15 GHz (LG2, TG4)
-====================== ================================= ==================================
-Setup slack, SS        +8.3 ps top, +24.8 ps lane        +12.5 ps top, +10.0 ps lane
-Hold slack, FF         +2.3 ps top, +0.69 ps lane        +1.0 ps top, +2.0 ps lane
-Hold slack, SS         +18.3 ps top, +7.2 ps lane        +0.5 ps top, +9.4 ps lane
-Flat timing            met (+10.4 ps, +0.03 ps)          met (+0.9 ps setup, +0.5 ps hold)
-Top clock, SS          532.9 ps latency, 76.4 ps skew    530.0 ps latency, 50.6 ps skew
-Lane clock, SS         303.6 ps latency, 79.3 ps skew    274.4 ps latency, 66.0 ps skew
-Static drop, top       1.67% (estimate)                  1.80% (estimate)
-Power at the workload  113.0 mW, TT (estimate)           not recorded
-SLVT share             0.1% lane, 0.3% top               0.4% lane, 0.7% top
-Sign-off verdict       SIGNOFF PASS at both levels       lane PASS; top not judged to an end
-====================== ================================= ==================================
+====================== ======================================== ========================================
+Item                   1.06 GHz (L8, T9)                        1.15 GHz (LG2, TG5)
+====================== ======================================== ========================================
+Setup slack, SS        +10.4 ps top, +24.8 ps lane              +12.9 ps top, +10.0 ps lane
+Hold slack, FF         +1.0 ps top, +0.69 ps lane               +2.1 ps top, +2.0 ps lane
+Hold slack, SS         +19.7 ps top, +7.2 ps lane               +0.2 ps top, +9.4 ps lane
+Flat timing            met (+12.0 ps setup, +0.03 ps hold)      not met (-1.5 ps setup, +0.2 ps hold)
+Top clock, SS          532.9 ps latency, 75.6 ps skew           529.3 ps latency, 50.0 ps skew
+Lane clock, SS         303.6 ps latency, 79.3 ps skew           274.4 ps latency, 66.0 ps skew
+Lane utilisation       52.4%                                    52.74%, over the check's 52.5%
+Static drop, top       1.67% (estimate)                         1.80% (estimate)
+Power at the workload  113.0 mW, TT (estimate)                  121.7 mW, TT (estimate)
+SLVT share             0.1% lane, 0.5% top                      0.4% lane, 0.7% top
+Sign-off verdict       SIGNOFF PASS at both levels, signed off  SIGNOFF PASS at both levels, not signed
+                                                                off (section 11)
+====================== ======================================== ========================================
 
-The grade's lane is signed off with the release bars; its top passed the
-first 25 checks of its release run and was stopped in DRC (Furling-MRE
-Release, section 5). Its routed lane fills 52.74% of the lane's core, over
-the partition's 52%; the outline and pins are release 1.0's all the same. Its hold margins are thin: +0.5 ps at SS on a scan
+The grade's hold margins are thin. The top alone has +0.2 ps at SS on a scan
 input of the ingress data registers, fed over a bare wire from a
 replication-table register clocked 91 ps earlier under another gate, and
-+1.0 ps at FF, in the top alone and in flat timing (Furling-MRE Runs,
-section 3.11). A chip that changes the routing near the top's west column
-re-times those links.
++2.1 ps at FF (TG5). Flat timing finds the same path at SS (section 11). A
+chip that changes the routing near the top's west column must re-time those
+links.
